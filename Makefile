@@ -105,6 +105,7 @@ model:
 unit:
 	tests/unit/run.sh --all
 	tests/unit/run_front.sh
+	tests/unit/run_mutants.sh
 
 # Four-state reset simulation in Icarus
 fourstate:
@@ -134,32 +135,55 @@ $(BUILD_DIR)/stitch.inputs.sha: FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stitch.inputs.sha
 
 # Clock tree, routing and final views
-.PHONY: stitch cts route finish
+.PHONY: stitch cts grt route eco finish
 
 cts: $(BUILD_DIR)/5_1_cts.odb
+grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/5_place.odb FORCE
 	$(call stamp,flow/cts.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_place.odb,$(THREADS))
 
-$(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_1_cts.odb FORCE
-	$(call stamp,flow/route.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_1_cts.odb,$(THREADS))
+$(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/5_1_cts.odb FORCE
+	$(call stamp,flow/grt.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_1_cts.odb,$(THREADS))
 
-$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_3_route.odb FORCE
-	$(call stamp,flow/finish.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
+$(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_2_grt.odb FORCE
+	$(call stamp,flow/route.tcl $(BUILD_DIR)/5_2_grt.odb,$(THREADS))
+
+$(BUILD_DIR)/eco.inputs.sha: $(BUILD_DIR)/5_3_route.odb FORCE
+	$(call stamp,flow/eco.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(THREADS))
+
+$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(BUILD_DIR)/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/cts.inputs.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_1_cts.log flow/cts.tcl > $(LOGS)/5_1_cts.out 2>&1 || { tail -20 $(LOGS)/5_1_cts.out; exit 1; }
 	@grep '^cts:' $(LOGS)/5_1_cts.log
 
+$(BUILD_DIR)/5_2_grt.odb: $(BUILD_DIR)/grt.inputs.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_2_grt.log flow/grt.tcl > $(LOGS)/5_2_grt.out 2>&1 || { tail -20 $(LOGS)/5_2_grt.out; exit 1; }
+	@grep '^grt:' $(LOGS)/5_2_grt.log
+
 $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/route.inputs.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_3_route.log flow/route.tcl > $(LOGS)/5_3_route.out 2>&1 || { tail -20 $(LOGS)/5_3_route.out; exit 1; }
 	@grep '^route:' $(LOGS)/5_3_route.log
 
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/eco.inputs.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl > $(LOGS)/5_4_eco.out 2>&1 || { tail -20 $(LOGS)/5_4_eco.out; exit 1; }
+	@grep '^eco:' $(LOGS)/5_4_eco.log
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl > $(LOGS)/6_final.out 2>&1 || { tail -20 $(LOGS)/6_final.out; exit 1; }
 	@grep '^finish:' $(LOGS)/6_final.log
+
+# Whole sign-off: the signoff command in both modes and the project's own checks, on the final views
+.PHONY: signoff
+signoff: finish
+	scripts/signoff.sh

@@ -53,10 +53,21 @@ set_output_delay {*}$core -max 4.0 [get_ports mbist_rdata*]
 set_output_delay {*}$core -min 0.0 [get_ports mbist_rdata*]
 
 # clk: scan and test controls
-set_input_delay {*}$core -max 4.0 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Chains 0 to 6 shift on clk. Chain 7 shifts on cfg_clk, so its ports are timed on that clock.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 4.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 4.0 $clk_scan_in
+set_input_delay {*}$core -min 0.0 $clk_scan_in
+set_output_delay {*}$core -max 4.0 $clk_scan_out
+set_output_delay {*}$core -min 0.0 $clk_scan_out
+
+# cfg_clk: scan chain 7
+set_input_delay {*}$config -max 4.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max 4.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
 
 # cfg_clk: register port
 set_input_delay {*}$config -max 8.0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]

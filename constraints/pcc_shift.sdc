@@ -43,16 +43,18 @@ set_input_delay {*}$config -min 0.0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wda
 set_output_delay {*}$config -max 16.0 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$config -min 0.0 [get_ports {cfg_ack cfg_rdata*}]
 
-# Both clocks: scan chains
-# Seven chains shift on clk and one on cfg_clk, and the ports are timed against both until the chains are stitched.
-set_input_delay {*}$core -max 16.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$config -max 16.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$config -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max 16.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$config -max 16.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$config -min 0.0 -add_delay [get_ports scan_out*]
+# Scan chains
+# Chains 0 to 6 shift on clk and chain 7 on cfg_clk.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 16.0 $clk_scan_in
+set_input_delay {*}$core -min 0.0 $clk_scan_in
+set_output_delay {*}$core -max 16.0 $clk_scan_out
+set_output_delay {*}$core -min 0.0 $clk_scan_out
+set_input_delay {*}$config -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$config -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
 
 # Clock crossings
 # Bound every path from cfg_clk to clk to one core period. The functional handshake still crosses through its

@@ -398,8 +398,8 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as wide as it is high. At 54% starting
-utilization, about 0.73 mm² of SRAM and about 0.5 mm² of cells give a core
-near 1,850 × 1,233 µm.
+utilization, 0.73 mm² of SRAM and 0.66 mm² of cells give a core of
+1,976.64 × 1,307.88 µm in a die of 1,996.80 × 1,330.56 µm.
 
 =======================  ===============================  =====================================
 Row                      Macros, west to east             Orientation
@@ -431,9 +431,12 @@ Sizes and margins
   and SRAMs) and 4,998 flip-flops, 22% over the plan's estimate of 31,000.
   The register file does not change this, because the schedule uses eight
   entries at fixed addresses; RF_ENTRIES is 8.
-- Outline: after scan replacement the cells take about 665,000 µm² and the
-  SRAMs 731,753 µm², so a core of 54% starting utilization at 1.5:1 is about
-  1,977 × 1,308 µm. The outline is fixed at RTL freeze.
+- Outline: the outline is fixed from the netlist of the RTL freeze. After
+  scan replacement its cells take 664,722 µm² and the SRAMs 731,753 µm², so
+  a core of 54% starting utilization at 1.5:1 is 1,976.64 × 1,307.88 µm
+  (4,118 sites by 346 rows, 54.02%). With margins of 21 sites (10.08 µm) and
+  3 rows (11.34 µm) the die is 1,996.80 × 1,330.56 µm, 2,656,862 µm²
+  (1.501:1).
 
 - Throughput: 8,960 cycles a block at most, against about 8,360 planned
   (measured figure: ``FIGURE block_cycles`` of the sustained run).

@@ -15,13 +15,20 @@ foreach macro $::env(SRAMS) {
 read_sdc constraints/pcc_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Estimate clock wires on Metal4
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of the platform's clock estimate.
+set_wire_rc -clock -layer Metal4
+
 # Free the test controls
 # As in placement, scan_en and test_mode stay free, so that hold repair covers the shift paths too.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+# Leave the test controls out of timing repair
+# Every mode holds them by case analysis (func low, shift high), so no mode times them as data.
+set_false_path -from [get_ports {scan_en test_mode}]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Find the rising clock arrival at a pin
 # Returns {clock {corner seconds}}, midway between the early and the late arrival, as the on-chip derates
@@ -202,6 +209,53 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 puts "cts: buffered $buffered clock gates"
+
+# Split clock nets over the fanout limit
+# The builder leaves a gated net of up to 16 sinks on its root buffer alone. Each group of 8 sinks, taken
+# from west to east, gets a buffer of its own at its centre.
+set split 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {!([string match sg13g2_*lgcp* $master] || ([string match sg13g2_buf_* $master]
+        && [regexp {^(clkbuf|gatebuf)_} [$inst getName]]))} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $sinks] <= 8} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+      set group [lrange $sinks $first [expr {$first + 7}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        lassign $sink x y sink_inst pin
+        lappend pins [sta::find_pin [$sink_inst getName]/$pin]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -buffer_name splitbuf_$split \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      incr split
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts: added $split buffers to split clock nets over 8 sinks"
 report_arrivals "gates buffered"
 
 # Trim the delay padding
@@ -296,8 +350,9 @@ report_arrivals "padding trimmed"
 
 # Hang each SRAM gate on the register tree
 # The gate takes its clock from the tree buffer whose arrival, plus the delay through the gate, lands
-# nearest 0.05 ns after the earliest flip-flop arrival at the slow corner, with 0.3 ps charged for each
-# micron of wire. The SRAMs then lead most registers, which saves hold buffers on their inputs, and stay
+# nearest 0.05 ns after the earliest flip-flop arrival at the slow corner, with 0.1 ps charged for each
+# micron of wire. A tap that would clock the SRAM more than 0.12 ns before the goal is taken only when no other
+# is left, because the SRAMs would then widen the skew of the whole tree. The SRAMs then lead most registers, which saves hold buffers on their inputs, and stay
 # inside the skew of the registers. Only ungated buffers with fewer than 8 sinks qualify, since the gate
 # must see the free-running clock, and for the fanout limit.
 set goal [expr {[lindex [dict get [clock_arrival [flop_clock_pins]] clk slow] 0] + 0.05e-9}]
@@ -339,7 +394,10 @@ proc hang_gate {gate delay taps goal} {
     }
     lassign [$tap getLocation] tap_x tap_y
     set distance [expr {(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
-    set cost [expr {abs($arrival + $delay - $goal) + $distance * 0.3e-12}]
+    set cost [expr {abs($arrival + $delay - $goal) + $distance * 0.1e-12}]
+    if {$arrival + $delay < $goal - 0.12e-9} {
+      set cost [expr {$cost + 1e-9}]
+    }
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -401,6 +459,9 @@ set ::clock_tree_built 1
 read_sdc constraints/pcc_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+# Leave the test controls out of timing repair
+# Every mode holds them by case analysis (func low, shift high), so no mode times them as data.
+set_false_path -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -423,7 +484,8 @@ report_slack "before repair"
 # Setup repair is bounded to the worst fifth of the failing endpoints and 400 iterations, so that its run
 # time stays in minutes on logic that misses by a nanosecond or more.
 set before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 20 -max_iterations 400 -verbose
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05 -verbose
 set after_hold [llength [$block getInsts]]

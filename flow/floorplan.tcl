@@ -20,21 +20,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline
-# The die is 1.5 times as wide as it is high, and its core holds cells and macros at 54%. The margins are
-# 21 sites across and 3 rows up, since rows sit on multiples of the row height from the die's origin.
+# Fix the outline
+# The die and core were sized from the netlist of the RTL freeze, at 54% starting utilization and 1.5:1. The
+# margins are 21 sites across and 3 rows up, since rows sit on multiples of the row height from the die's origin.
 set utilization 0.54
-set aspect 1.5
-set site_width 0.48
-set row_height 3.78
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set constant [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set margin_x 10.08
+set margin_y 11.34
+set core_width 1976.64
+set core_height 1307.88
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -30,3 +30,33 @@ sdc = ["constraints/pcc_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Scan flip-flops and chains are added in the flow; functional mode holds the scan enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop and stitches eight chains after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Register port handshake between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_req", "link_ack", "link_busy", "core_active"]
+reason = "four-phase request and acknowledge levels, the core's busy level and its out-of-reset level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["link_addr", "link_we", "link_wdata"]
+reason = "address, direction and write data are held in cfg_clk registers from before the request rises until the synchronized acknowledge returns, and the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["link_rdata"]
+reason = "read data are held in clk registers from before the acknowledge rises until the request falls, and cfg_clk samples them only after its synchronized acknowledge"
+
+# Asynchronous resets, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its domain's reset synchronizer, which asserts and releases the domain reset on the clock"

@@ -35,12 +35,14 @@ module pcc_fourstate_tb;
   );
 
   // Check each control output once per core cycle
+  // The scan outputs are left out. In the netlist each shows the last flip-flop of its chain, which holds data
+  // and may stay unknown until it is written, while in the RTL they are tied low.
   task automatic check_controls(input string when);
-    if ($isunknown(ref_ready) || $isunknown(cmp_ready) || $isunknown(res_valid) || $isunknown(cfg_ack) || $isunknown(scan_out)) begin
+    if ($isunknown(ref_ready) || $isunknown(cmp_ready) || $isunknown(res_valid) || $isunknown(cfg_ack)) begin
       unknown++;
       if (unknown <= 10) begin
-        $display("fourstate: cycle %0d %s: ref_ready=%b cmp_ready=%b res_valid=%b cfg_ack=%b scan_out=%b",
-                 cycle, when, ref_ready, cmp_ready, res_valid, cfg_ack, scan_out);
+        $display("fourstate: cycle %0d %s: ref_ready=%b cmp_ready=%b res_valid=%b cfg_ack=%b",
+                 cycle, when, ref_ready, cmp_ready, res_valid, cfg_ack);
       end
     end
   endtask

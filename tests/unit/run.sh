@@ -58,7 +58,7 @@ expect_fail() {
   fi
 }
 
-for tool in verilator "$PYTHON"; do
+for tool in verilator iverilog vvp "$PYTHON"; do
   if ! command -v "$tool" > /dev/null; then
     fail "missing tool $tool"
   fi
@@ -121,6 +121,19 @@ fi
 if build regfile regfile_tb rtl/pcc_regfile.sv tests/unit/regfile_tb.sv; then
   step "register file"
   expect_pass regfile "regfile_tb: PASS" "$OUT/regfile/obj/tb"
+fi
+
+# Check the sequencer's memory requests in four-state simulation
+step "build sequencer with Icarus"
+mkdir -p "$OUT/sequencer"
+if iverilog -g2012 -DFUNCTIONAL -o "$OUT/sequencer/sim" -s sequencer_tb \
+     -l "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -l "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+     rtl/pcc_clock_gate.sv rtl/pcc_sequencer.sv tests/unit/sequencer_tb.sv > "$OUT/sequencer.build.log" 2>&1; then
+  step "sequencer memory requests against the block schedule"
+  expect_pass sequencer "sequencer_tb: PASS" timeout 300 vvp -n "$OUT/sequencer/sim"
+else
+  grep -v "sorry" "$OUT/sequencer.build.log" | head -n 10 | sed "s/^/  /"
+  fail "build sequencer"
 fi
 
 # Play cases through the whole design

@@ -1,0 +1,132 @@
+# Timing ECO on the routed database
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $build/5_3_route.odb
+set block [ord::get_db_block]
+
+# Load the slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $::env(SRAMS) {
+  read_liberty -corner slow $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/pcc_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer Metal4
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+# Leave the test controls out of timing repair
+# Every mode holds them by case analysis (func low, shift high), so no mode times them as data.
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+proc report_slack {stage} {
+  set setup_wns [sta::worst_slack_scene [sta::find_scene slow] max]
+  set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+  set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
+  set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
+  puts [format "eco: %s, setup WNS %.3f ns (TNS %.3f) at slow; hold WNS %.3f ns at slow, %.3f ns at fast" $stage \
+    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_slow] \
+    [sta::time_sta_ui $hold_fast]]
+  return [expr {min($setup_wns, $hold_slow, $hold_fast)}]
+}
+
+# Extract the routed wires
+# The SPEF is written and read back for both corners, since one rule file serves both.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $build/5_4_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set worst [report_slack "routed"]
+
+# Keep the routed database when nothing fails
+# Extraction drops the router's patches from the database, so the routed file is copied, not written again.
+if {$worst >= 0} {
+  file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+  puts "eco: no violation, the routed database stands"
+  exit
+}
+
+# Record every cell before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair hold, then setup, with every existing cell locked in place
+# Fill comes out first, so that new buffers find room beside their loads.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Unroute every net whose cells were added, resized or moved
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq $now} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets rerouted"
+
+# Route the touched nets and fill again
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+set antennas [check_antennas]
+if {$antennas > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  global_connect
+  detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+  set antennas [check_antennas]
+}
+set markers 0
+if {[file exists $build/reports/5_4_eco_drc.rpt]} {
+  set handle [open $build/reports/5_4_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "eco: $markers routing violations, $antennas antenna violations after the ECO"
+estimate_parasitics -global_routing
+write_db $build/5_4_eco.odb
