@@ -46,10 +46,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set worst [report_slack "routed"]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
 
 # Keep the routed database when nothing fails
 # Extraction drops the router's patches from the database, so the routed file is copied, not written again.
-if {$worst >= 0} {
+if {$worst >= 0 && $electrical == 0} {
   file copy -force $build/5_3_route.odb $build/5_4_eco.odb
   puts "eco: no violation, the routed database stands"
   exit
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold, then setup, with every existing cell locked in place
+# Repair slew, capacitance and fanout, then hold and setup, with every existing cell locked in place
 # Fill comes out first, so that new buffers find room beside their loads.
 remove_fillers
 foreach inst [$block getInsts] {
@@ -70,6 +73,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin 0.02 -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
 detailed_placement

@@ -16,12 +16,18 @@ set start [clock seconds]
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
+write_db $build/5_3_droute.odb
+
 # Repair antennas left after detailed routing
+# The diodes need free sites, so fill comes out first and goes back in after the repair.
 set antennas [check_antennas]
 set round 0
 while {$antennas > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  check_placement
   detailed_route -output_drc $build/reports/5_3_route_drc.rpt -verbose 1
   set antennas [check_antennas]
   incr round
