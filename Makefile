@@ -187,3 +187,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 .PHONY: signoff
 signoff: finish
 	scripts/signoff.sh
+
+# Picture of the routed layout from the GDS
+.PHONY: final_picture
+final_picture: $(BUILD_DIR)/reports/6_final.png
+
+$(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
