@@ -46,8 +46,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set worst [report_slack "routed"]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+# Count slew, capacitance and fanout violations
+# The fanout count is read from the report, because sta::max_fanout_violation_count crashes here (CheckFanouts).
+proc count_electrical {} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set report [file join $::env(BUILD_DIR) reports 5_4_fanout.rpt]
+  report_check_types -max_fanout -violators > $report
+  set handle [open $report]
+  incr violations [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  return $violations
+}
+set electrical [count_electrical]
 puts "eco: $electrical slew, capacitance and fanout violations"
 
 # Keep the routed database when nothing fails
@@ -64,23 +74,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, capacitance and fanout, then hold and setup, with every existing cell locked in place
+# Repair slew, capacitance and fanout, then hold and setup
 # Fill comes out first, so that new buffers find room beside their loads.
 remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.02 -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
-detailed_placement
+
+# Legalize with every unchanged cell locked
+# Only new and resized cells move, so that the routes of the rest stay valid.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Unroute every net whose cells were added, resized or moved
@@ -132,5 +147,7 @@ if {[file exists $build/reports/5_4_eco_drc.rpt]} {
   close $handle
 }
 puts "eco: $markers routing violations, $antennas antenna violations after the ECO"
-estimate_parasitics -global_routing
 write_db $build/5_4_eco.odb
+estimate_parasitics -global_routing
+report_slack "repaired, estimated"
+puts "eco: [count_electrical] slew, capacitance and fanout violations after the ECO"
