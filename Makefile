@@ -153,7 +153,7 @@ $(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_2_grt.odb FORCE
 	$(call stamp,flow/route.tcl $(BUILD_DIR)/5_2_grt.odb,$(THREADS))
 
 $(BUILD_DIR)/eco.inputs.sha: $(BUILD_DIR)/5_3_route.odb FORCE
-	$(call stamp,flow/eco.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(THREADS))
+	$(call stamp,flow/extract.tcl flow/eco.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(THREADS))
 
 $(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(BUILD_DIR)/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
@@ -175,6 +175,7 @@ $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/route.inputs.sha
 
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/eco.inputs.sha
 	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl > $(LOGS)/5_4_extract.out 2>&1 || { tail -20 $(LOGS)/5_4_extract.out; exit 1; }
 	$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl > $(LOGS)/5_4_eco.out 2>&1 || { tail -20 $(LOGS)/5_4_eco.out; exit 1; }
 	@grep '^eco:' $(LOGS)/5_4_eco.log
 

@@ -36,14 +36,10 @@ proc report_slack {stage} {
   return [expr {min($setup_wns, $hold_slow, $hold_fast)}]
 }
 
-# Extract the routed wires
-# The SPEF is written and read back for both corners, since one rule file serves both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $build/5_4_eco.spef
-write_spef $spef
+# Read the extracted wires
+# One SPEF serves both corners, since one rule file serves both.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build/5_3_route.spef
 }
 set worst [report_slack "routed"]
 # Count slew, capacitance and fanout violations
@@ -61,7 +57,6 @@ set electrical [count_electrical]
 puts "eco: $electrical slew, capacitance and fanout violations"
 
 # Keep the routed database when nothing fails
-# Extraction drops the router's patches from the database, so the routed file is copied, not written again.
 if {$worst >= 0 && $electrical == 0} {
   file copy -force $build/5_3_route.odb $build/5_4_eco.odb
   puts "eco: no violation, the routed database stands"
