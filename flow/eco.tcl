@@ -128,12 +128,21 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
+write_db $build/5_4_eco_droute.odb
+
+# Repair antennas left after detailed routing
+# The diodes need free sites, so fill comes out first and goes back in after the repair.
 set antennas [check_antennas]
-if {$antennas > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5
+set round 0
+while {$antennas > 0 && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  check_placement
   detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
   set antennas [check_antennas]
+  incr round
 }
 set markers 0
 if {[file exists $build/reports/5_4_eco_drc.rpt]} {
