@@ -414,7 +414,8 @@ Work A and B leave a north street about 280 µm wide between them, and ref and
 composite a south street of the same width. The south pins and the clock enter
 through the south street. The register file sits at the center of the central
 band, with the butterfly and the twiddle memory to the west and the spectral
-datapath to the east. Signals route on Metal1 to Metal5. The supply grid uses
+datapath to the east. Signals route on Metal1 to Metal5, and clock nets on
+Metal4 and Metal5. The supply grid uses
 Metal5 stripes over each SRAM, which cross its Metal4 supply pins, and
 TopMetal1 stripes over the whole core, which carry the block's supply pins.
 Over the standard cells the Metal1 rails connect to TopMetal1 directly, which

@@ -15,8 +15,13 @@ r03    placement   -0.275    -2.606    -0.269    103         not run    716,376 
 r04    placement   -0.028    -0.104    -0.282    3           not run    711,087     r04_registered_test_select.rst
 r06    placement   -0.046    -0.200    -0.282    0           not run    711,542     r06_stitched_placement.rst
 r05    global rt.  -2.92     n/a       -0.74     0           not run    n/a         r05_clock_tree_trial.rst
+r07    sign-off    -1.363    -32.0     -0.057    0           see rec.   see rec.    r07_first_full_pass.rst
+r08    clock tree  -0.410    -1.200    n/a       n/a         not run    n/a         r08_clock_tree_depth.rst
 =====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
 its timing is after the clock tree, with propagated clocks, and is not
-comparable with the rows above.
+comparable with the rows above. Run r07's figures are the sign-off's, on the
+extracted final layout (routing overflow is at global route; the router's
+checker found no marker). Run r08's are the flow's after the tree, on r07's
+placed database with other tree settings.

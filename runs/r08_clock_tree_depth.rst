@@ -2,7 +2,7 @@ Run r08: clock-tree depth
 =========================
 
 Run r07 missed the insertion delay and skew limits (the clock check on the
-routed database reads 2.96 ns of nominal insertion and 0.78 ns of skew at
+routed database reads 2.98 ns of nominal insertion and 0.75 ns of skew at
 slow), and its idle power is 17.9% of full load. This run looks for the cause
 on the placed database of r07 and tries the builder's two distance settings.
 
