@@ -54,6 +54,7 @@ structure, crossings  pass    handshake, held data and resets as listed
 placement, macros     pass
 grid, antenna         pass
 routing               pass    router's checker and the trace find nothing
+lvs                   pass    the SRAMs are the kit's black boxes
 corners, sdc,         pass
 constrained,
 exceptions
@@ -83,6 +84,10 @@ IR-drop checks stop. The flow's own ECO met the same warnings (STA-1652).
 Project checks
 --------------
 
+The project's scripts ran on the final netlist and database of the same
+checkout while the sign-off command was still in its DRC decks; the power
+check read that command's typical SPEF.
+
 ==========================  ======  =========================================================
 Check                       Result  Figure
 ==========================  ======  =========================================================
@@ -90,8 +95,8 @@ Scan shift                  pass    8 chains, 5,000 flip-flops, 766 shift cycles
 Four-state reset            pass    no control output unknown after reset, final netlist
 Clock insertion and skew    fail    slow 2.981 ns and 0.746 ns; typical 2.071 and 0.595;
                                     fast 1.544 and 0.500 (nominal delays, extracted)
-Idle against full load      fail    cannot read the SPEF (same names); 17.9% on the
-                                    globally routed netlist with estimated wires
+Idle against full load      fail    18.3%: 5.52 mW idle, 30.17 mW at full load (standard
+                                    cells, typical, the sign-off run's SPEF)
 Floorplan                   pass    54.02%, 1.501:1, macros and pins by edge, eight chains
 ==========================  ======  =========================================================
 

@@ -45,9 +45,10 @@ layout and so stop the power and IR-drop checks.
 | Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r07 sign-off coverage, b38cd90 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r07 sign-off mutants, b38cd90 |
 | Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r07 scan check, b38cd90 |
-| Idle power against full load | at most 15% | not measured on the final netlist (SPEF names, see below); 17.9% on the globally routed netlist | r07 power check, b38cd90 |
+| Idle power against full load | at most 15% | 18.3% (5.52 mW against 30.17 mW of standard-cell power at typical) | r07 power check, b38cd90 |
 | Static IR drop | at most 3% per rail | not measured (SPEF names) | r07 sign-off, b38cd90 |
-| DRC, LVS | clean | see `signoff/pending` | r07 sign-off, b38cd90 |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r07 sign-off, b38cd90 |
+| DRC | clean | see run r07's record | r07 sign-off, b38cd90 |
 
 The logic is 22% over the plan's estimate of 31,000 cells. The register file
 does not change this: its schedule uses eight entries at fixed addresses, so
@@ -58,7 +59,7 @@ RF_ENTRIES = 8 is the size nearest the estimate (run r01's record explains).
 Structure, crossings (with the listed handshake, data and reset schemes),
 equivalence of the final netlist with the synthesized one and with the RTL,
 gate-level simulation of every run on both netlists, placement, macros, the
-supply grid's connectivity, antenna rules, the corners, the constraints
+supply grid's connectivity, antenna rules, LVS, the corners, the constraints
 checks (sdc, constrained, exceptions), coverage and mutants, and the
 project's scan shift, four-state reset and floorplan checks.
 
@@ -77,8 +78,10 @@ project's scan shift, four-state reset and floorplan checks.
   registers that drive ports carry the port's name (`cfg_rdata[0]`,
   `mbist_rdata[22]`), so the SPEF node `mbist_rdata[22]:14` is read as a pin
   of that register. Renaming those registers in synthesis is the next fix.
-- The idle power check gives 17.9% on the globally routed netlist, mostly the
-  root-side padding of the clock tree, which toggles at idle.
+- Idle standard-cell power is 18.3% of full load, mostly the root-side padding
+  of the clock tree, which toggles at idle. The check reads the sign-off
+  run's typical SPEF, in which the 94 port nets above are only partly
+  annotated.
 
 Known limits of the verification:
 
