@@ -67,6 +67,15 @@ parasitics            open    94 port nets without parasitics
 power, ir             open    the SPEF does not fit the layout (pin ``mbist_rdata[56]:20``)
 ====================  ======  ===================================================================
 
+This first run ended SIGNOFF FAIL only because ``signoff/pending`` still
+held rows for checks that now pass (structure, crossings, equiv, rtl,
+gatesim, placement, macros, grid, routing, antenna, lvs, corners, sdc,
+constrained, exceptions). The list was rewritten from the results, and a
+second run of every group but drc, lvs and mutants on the same final views
+ended::
+
+   SIGNOFF PARTIAL pcc (not signed off): 20 passed; open: power, ir, parasitics, slack, clocks, electrical, record
+
 The worst setup paths run from ``u_spectral.factor_q`` into the squaring
 registers (``square_high_sum``), through nets long enough to give a
 clock-to-output delay of 1.57 ns and gate delays of 1.4 to 1.7 ns; the next

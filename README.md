@@ -21,8 +21,9 @@ through `make signoff` to GDS and ran the whole `signoff` command (both
 modes, slow, typical and fast corners) and the project's own checks. The
 checkout was brought forward to commit b38cd90 while the ECO stage and the
 sign-off script were mended, and make reran only the stages whose inputs had
-changed, so the results are those of b38cd90. The RTL is frozen at commit 5c69d76, and the outline is fixed from
-its netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²). Open items, each with
+changed, so the results are those of b38cd90. The RTL is frozen at commit
+5c69d76, and the outline is fixed from its netlist at 1,996.80 × 1,330.56 µm
+(2,656,862 µm²). Open items, each with
 its figure, are in `signoff/pending`; the main ones are setup timing, the
 clock tree's depth, electrical limits on long nets, and the names of the
 registers that drive ports, which keep the extracted SPEF from matching the
