@@ -2,7 +2,8 @@ Run r07: first pass to GDS and the whole sign-off
 =================================================
 
 The first run of the whole flow, from synthesis to GDS, with ``make signoff``
-on a clean checkout, eight threads. The checkout was brought forward to
+on a clean checkout, eight threads. It reached GDS and every sign-off check
+but DRC, whose last two decks had not ended when the session stopped. The checkout was brought forward to
 commit b38cd90 while the ECO stage and the sign-off script were mended, and
 make reran only the stages whose inputs had changed. A second build of the
 same commits in the working tree gave the same figures at every stage up to
@@ -55,6 +56,8 @@ placement, macros     pass
 grid, antenna         pass
 routing               pass    router's checker and the trace find nothing
 lvs                   pass    the SRAMs are the kit's black boxes
+drc                   not     seven of nine decks ended with no marker; two were still
+                      ended   running after 85 minutes
 corners, sdc,         pass
 constrained,
 exceptions
@@ -67,12 +70,16 @@ parasitics            open    94 port nets without parasitics
 power, ir             open    the SPEF does not fit the layout (pin ``mbist_rdata[56]:20``)
 ====================  ======  ===================================================================
 
-This first run ended SIGNOFF FAIL only because ``signoff/pending`` still
-held rows for checks that now pass (structure, crossings, equiv, rtl,
-gatesim, placement, macros, grid, routing, antenna, lvs, corners, sdc,
-constrained, exceptions). The list was rewritten from the results, and a
-second run of every group but drc, lvs and mutants on the same final views
-ended::
+The run did not reach its verdict. After 85 minutes two DRC decks
+(``extra0`` and ``extra4``) were still running, single-threaded, when the
+session's time ran out; the other seven (front end, back end, wells,
+``extra1``, ``extra2``, ``extra3``, ``extra5``) had finished with no marker.
+Every other group had ended, and its failures were only rows of
+``signoff/pending`` for checks that now pass (structure, crossings, equiv,
+rtl, gatesim, placement, macros, grid, routing, antenna, lvs, corners, sdc,
+constrained, exceptions) besides the open items below. The list was
+rewritten from the results, and a second run of every group but drc, lvs
+and mutants on the same final views ended::
 
    SIGNOFF PARTIAL pcc (not signed off): 20 passed; open: power, ir, parasitics, slack, clocks, electrical, record
 
@@ -93,9 +100,10 @@ IR-drop checks stop. The flow's own ECO met the same warnings (STA-1652).
 Project checks
 --------------
 
-The project's scripts ran on the final netlist and database of the same
-checkout while the sign-off command was still in its DRC decks; the power
-check read that command's typical SPEF.
+``scripts/signoff.sh`` runs these after the sign-off command, which had not
+ended, so the same scripts were run by hand on the final netlist and
+database of the same checkout; the power check read the sign-off command's
+typical SPEF.
 
 ==========================  ======  =========================================================
 Check                       Result  Figure

@@ -17,8 +17,10 @@ edge; twiddles in the central band).
 ## Status
 
 The block is **not signed off**. Run r07 took it from a clean checkout
-through `make signoff` to GDS and ran the whole `signoff` command (both
-modes, slow, typical and fast corners) and the project's own checks. The
+through `make signoff` to GDS and ran the `signoff` command (both modes,
+slow, typical and fast corners) and the project's own checks. Every check
+ended except DRC, whose last two decks were still running after 85 minutes
+when the session stopped, so `make signoff` has not yet run to its end. The
 checkout was brought forward to commit b38cd90 while the ECO stage and the
 sign-off script were mended, and make reran only the stages whose inputs had
 changed, so the results are those of b38cd90. The RTL is frozen at commit
@@ -49,7 +51,7 @@ layout and so stop the power and IR-drop checks.
 | Idle power against full load | at most 15% | 18.3% (5.52 mW against 30.17 mW of standard-cell power at typical) | r07 power check, b38cd90 |
 | Static IR drop | at most 3% per rail | not measured (SPEF names) | r07 sign-off, b38cd90 |
 | LVS | clean | clean, with the SRAMs as the kit's black boxes | r07 sign-off, b38cd90 |
-| DRC | clean | see run r07's record | r07 sign-off, b38cd90 |
+| DRC | clean | not finished: seven of nine decks clean, two still running after 85 minutes | r07 sign-off, b38cd90 |
 
 The logic is 22% over the plan's estimate of 31,000 cells. The register file
 does not change this: its schedule uses eight entries at fixed addresses, so
@@ -75,6 +77,8 @@ project's scan shift, four-state reset and floorplan checks.
   slew at typical, and four port registers lie 0.50 ns from the mean clock
   arrival.
 - Slew and capacitance limits are exceeded on long nets in both modes.
+- DRC has not finished: its two slowest decks need more than 85 minutes on
+  this layout.
 - Power, IR drop and the parasitics check cannot read the extracted SPEF:
   registers that drive ports carry the port's name (`cfg_rdata[0]`,
   `mbist_rdata[22]`), so the SPEF node `mbist_rdata[22]:14` is read as a pin
