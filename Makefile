@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN_JSON ?= design.json
-THREADS ?= 4
+# One thread count for every stage, in CI and in every run, since the placer and router give the same result
+# only at the same count
+override THREADS := 8
 PYTHON ?= python3
 
 BUILD_DIR := build/pcc

@@ -168,8 +168,9 @@ second extraction and the same repair, in `build/pcc/eco2/`) and `finish`
 (final database, netlist and GDS), with `make picture` and
 `make final_picture` for the layout pictures. Each saves its database under
 `build/pcc/` and is rerun only when the content of its inputs changes.
-`THREADS` (default 4) sets the thread count; runs repeat exactly at a fixed
-count, and the recorded runs use 8 (r07, r09) or 6 (r11 to r13).
+Every stage runs at 8 threads, fixed in the Makefile, because the placer and
+the router repeat their results exactly only at one thread count. Runs r11 to
+r13 used 6.
 
 | Folder | Contents |
 |---|---|
