@@ -6,6 +6,14 @@ set block [ord::get_db_block]
 
 source flow/timing.tcl
 load_corners
+
+# Read the extracted wires
+# Each corner has its own SPEF, with its capacitance scaled as sign-off scales it. The SPEF is read ahead of
+# the constraints, because at_mean_arrival picks the reference registers of the port budgets from the clock
+# arrivals it finds at that point. Picked without wires, they put port paths up to 40 ps off sign-off in run r13.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_route_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -24,11 +32,6 @@ proc report_slack {stage} {
   return [expr {min($setup_wns, $hold_slow, $hold_fast)}]
 }
 
-# Read the extracted wires
-# One SPEF serves both corners, since one rule file serves both.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_route.spef
-}
 set worst [report_slack "routed"]
 # Count slew, capacitance and fanout violations
 # The fanout count is read from the report, because sta::max_fanout_violation_count crashes here (CheckFanouts).

@@ -22,6 +22,7 @@ r10    clock tree  -0.045    -0.315    n/a       n/a         not run    n/a     
 r11    sign-off    -1.909    -53.1     +0.013    0           0          810,660     r11_reworked_tree.rst
 r12    sign-off    -1.323    -35.1     -0.034    0           0          813,530     r12_long_net_bound.rst
 r13    sign-off    -0.542    -5.18     +0.008    0           0          814,120     r13_second_eco_round.rst
+r14    ECO timing  -0.542    -5.18     n/a       n/a         not run    n/a         r14_eco_correlation.rst
 =====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -33,3 +34,5 @@ placed database with other tree settings. Run r09's are the sign-off's (DRC
 on the kit's main deck; area is the command's cell_area_um2 figure), and run
 r10's the flow's after the tree, on r09's placed database with the changes
 that its record lists. Runs r11 to r13 are sign-off figures like r09's (r13's overflow is r12's global route).
+Run r14 re-times r13's final database with the ECO's own set-up after its
+correction, and its figures equal r13's sign-off figures.
