@@ -21,38 +21,57 @@ elapsed() {
 }
 
 # Check the arguments, tools and inputs
-[ $# -le 2 ] || fail "usage: tests/power/run.sh [NETLIST.v] [SPEF or DB]"
-netlist=${1:-build/pcc/6_final.v}
-parasitics=${2:-}
-case "$parasitics" in
-  "" | *.spef) power_tool=sta ;;
-  *.odb) power_tool=openroad ;;
-  *) fail "parasitics must be a .spef or .odb file, not $parasitics" ;;
-esac
+[ $# -eq 3 ] || fail "usage: tests/power/run.sh NETLIST.v SLOW.spef TYPICAL.spef"
+netlist=$1
+corners=(slow_1p08V_125C typ_1p20V_25C)
+declare -A spef=([slow_1p08V_125C]=$2 [typ_1p20V_25C]=$3)
 [ -n "${FLOW_HOME:-}" ] && [ -n "${PDK_ROOT:-}" ] || fail "FLOW_HOME and PDK_ROOT must be set"
-for tool in verilator yosys python3 "$power_tool"; do
+for tool in verilator yosys python3 sta; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+function_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 clock_gate_model=tests/unit/models/sg13g2_slgcp_1.v
-for file in "$netlist" $parasitics "$stdcell_lib" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+for file in "$netlist" "$function_lib" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$clock_gate_model" constraints/pcc_func.sdc tb/pcc_tb.sv tests/cases/idle/len.hex tests/cases/workload/len.hex; do
   [ -f "$file" ] || fail "missing $file"
 done
+for corner in "${corners[@]}"; do
+  [ -f "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib" ] || fail "no standard-cell Liberty at $corner"
+  for macro in 256x64_c2 512x32_c2 512x64_c2 256x32_c2; do
+    [ -f "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_bm_bist_$corner.lib" ] ||
+      fail "no Liberty of the $macro SRAM at $corner"
+  done
+done
+
+# Check that each SPEF is of this design and named for its corner
+# A SPEF does not record its corner, so its file name must give it, which catches swapped arguments.
+for corner in "${corners[@]}"; do
+  file=${spef[$corner]}
+  [ -f "$file" ] || fail "missing SPEF for $corner: $file"
+  case "$(basename "$file")" in
+    *"${corner%%_*}"*.spef) ;;
+    *) fail "SPEF $file is not named for the $corner corner" ;;
+  esac
+  design=$(head -n 20 "$file" | sed -n 's/^\*DESIGN "\(.*\)"$/\1/p')
+  [ "$design" = pcc ] || fail "SPEF $file is of design '${design:-none}', not pcc"
+  spef[$corner]=$(realpath "$file")
+done
 netlist=$(realpath "$netlist")
-[ -n "$parasitics" ] && parasitics=$(realpath "$parasitics")
 rm -rf "$out"
 mkdir -p "$out"
 echo "netlist $netlist"
-echo "parasitics ${parasitics:-none, pin loads only}"
+for corner in "${corners[@]}"; do
+  echo "parasitics at $corner ${spef[$corner]}"
+done
 
 # Write cell models
 # Simulate the netlist in Verilator on models that yosys writes from the typical Liberty, because the bench
 # fails on the kit's Verilog models in Verilator, and Icarus is slower and races behind clock buffers.
 # Liberty gives the clock gate no function, so its latch model comes from the unit tests.
-echo "writing cell models from $(basename "$stdcell_lib")"
-yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $stdcell_lib; write_verilog -noattr $out/cells.v" \
+# Cell function is the same at every corner, so one simulation serves the power of both corners.
+echo "writing cell models from $(basename "$function_lib")"
+yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $function_lib; write_verilog -noattr $out/cells.v" \
   > /dev/null 2>&1 || fail "yosys could not write cell models, see $out/cells.log"
 
 # Build the bench on the netlist
@@ -164,26 +183,33 @@ for run in idle full; do
     --out "$out/$run.saif" "$out/$from.saif" "$out/$to.saif" || fail "no activity for the $run window"
 done
 
-# Report power at the typical corner
-echo "reporting power with $power_tool ($(elapsed) so far)"
+# Report power of each window at each corner
+echo "reporting power with sta ($(elapsed) so far)"
 power_pids=()
-for run in idle full; do
-  POWER_NETLIST=$netlist POWER_PARASITICS=$parasitics POWER_SAIF=$out/$run.saif POWER_OUT=$out/$run \
-    $power_tool -no_init -no_splash -threads 1 -exit tests/power/power.tcl > "$out/$run.power.log" 2>&1 &
-  power_pids+=($!)
+for corner in "${corners[@]}"; do
+  for run in idle full; do
+    POWER_NETLIST=$netlist POWER_CORNER=$corner POWER_SPEF=${spef[$corner]} POWER_SAIF=$out/$run.saif \
+      POWER_OUT=$out/$run.$corner sta -no_init -no_splash -threads 1 -exit tests/power/power.tcl \
+      > "$out/$run.$corner.power.log" 2>&1 &
+    power_pids+=($!)
+  done
 done
-wait_runs "${power_pids[@]}" || fail "$power_tool failed, see $out/idle.power.log and $out/full.power.log"
-for run in idle full; do
-  if grep -q -E '^(Error|ERROR|\[ERROR)' "$out/$run.power.log"; then
-    grep -m 3 -E '^(Error|ERROR|\[ERROR)' "$out/$run.power.log"
-    fail "$power_tool reported an error, see $out/$run.power.log"
-  fi
-  grep -m 5 -i -E '^\[?warning' "$out/$run.power.log"
+wait_runs "${power_pids[@]}" || fail "sta failed, see $out/*.power.log"
+for corner in "${corners[@]}"; do
+  for run in idle full; do
+    log=$out/$run.$corner.power.log
+    if grep -q -E '^(Error|ERROR|\[ERROR)' "$log"; then
+      grep -m 3 -E '^(Error|ERROR|\[ERROR)' "$log"
+      fail "sta reported an error, see $log"
+    fi
+    grep -q "^power reported at $corner" "$log" || fail "sta did not finish, see $log"
+    grep -m 5 -i -E '^\[?warning' "$log"
+  done
 done
 
-# Compare standard-cell power against the limit
+# Compare standard-cell power at slow against the limit, and print typical beside it
 echo "finished in $(elapsed)"
-python3 tests/power/power_ratio.py --limit $limit --idle "$out/idle" --full "$out/full" \
+python3 tests/power/power_ratio.py --limit $limit --reports "$out" --corners "${corners[@]}" \
   --idle-window "$idle_window" --full-window "$full_window" > "$out/summary.txt" 2>&1
 code=$?
 cat "$out/summary.txt"
