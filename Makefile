@@ -202,7 +202,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 
 # Whole sign-off: the signoff command in both modes and the project's own checks, on the final views
 .PHONY: signoff
-signoff: finish $(BUILD_DIR)/reports/5_place.rpt
+signoff: finish views $(BUILD_DIR)/reports/5_place.rpt
 	scripts/signoff.sh
 
 # Picture of the routed layout from the GDS
@@ -211,3 +211,44 @@ final_picture: $(BUILD_DIR)/reports/6_final.png
 
 $(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --layers $(PLATFORM_DIR)/sg13g2.lyp
+
+# Views for the chip, from the final database alone
+# The layout session also extracts the SPEF of each corner, so make signoff can build the views before its
+# signoff run compares them with the committed ones.
+.PHONY: views
+
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow typ fast
+export VIEWS_DIR
+
+views: $(VIEWS_DIR)/pcc.lef $(VIEWS_DIR)/pcc.gds $(VIEWS_DIR)/pcc.v $(VIEWS_DIR)/pcc_pg.v \
+       $(VIEWS_DIR)/pcc_func.sdc $(VIEWS_DIR)/pcc_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcc_$(corner).lib $(VIEWS_DIR)/pcc_$(corner).spef)
+
+$(VIEWS_DIR)/layout.inputs.sha: $(BUILD_DIR)/6_final.gds FORCE
+	$(call stamp,flow/views.tcl scripts/views_lef.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(PLATFORM_DIR)/rcx_patterns.rules,)
+
+$(VIEWS_DIR)/pcc.lef $(VIEWS_DIR)/pcc.gds $(VIEWS_DIR)/pcc.v $(VIEWS_DIR)/pcc_pg.v \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcc_$(corner).spef) &: $(VIEWS_DIR)/layout.inputs.sha
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(OPENROAD) -log $(VIEWS_DIR)/logs/layout.log flow/views.tcl > $(VIEWS_DIR)/logs/layout.out 2>&1 || { tail -20 $(VIEWS_DIR)/logs/layout.out; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/logs/layout.log
+	$(PYTHON) scripts/views_lef.py $(VIEWS_DIR)/pcc.abstract.lef $(VIEWS_DIR)/pcc.lef
+
+# One session for each corner, on that corner's SPEF from the layout session
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/model_%.inputs.sha): $(VIEWS_DIR)/model_%.inputs.sha: $(VIEWS_DIR)/pcc_%.spef FORCE
+	$(call stamp,flow/views.tcl constraints/pcc_func.sdc $(BUILD_DIR)/6_final.odb $<,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
+
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/pcc_%.lib): $(VIEWS_DIR)/pcc_%.lib: $(VIEWS_DIR)/model_%.inputs.sha
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/logs/$*.log flow/views.tcl > $(VIEWS_DIR)/logs/$*.out 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$*.out; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/logs/$*.log
+
+# Port constraints for the chip in each mode
+$(VIEWS_DIR)/pcc_func.sdc: constraints/pcc_func.sdc scripts/views_sdc.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/views_sdc.py functional $< $@
+
+$(VIEWS_DIR)/pcc_shift.sdc: constraints/pcc_shift.sdc scripts/views_sdc.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/views_sdc.py "scan shift" $< $@

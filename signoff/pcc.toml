@@ -66,3 +66,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the first stage of its domain's reset synchronizer, which asserts and releases the domain reset on the clock"
+
+# Views for the chip, which make views rebuilds from the final database
+[[rebuilt]]
+committed = "views/pcc.lef"
+built = "build/views/pcc.lef"
+
+[[rebuilt]]
+committed = "views/pcc_*.lib"
+built = "build/views/pcc_*.lib"
