@@ -176,25 +176,56 @@ Case                                                  Outcome
 ====================================================  ==========================================================
 Write to a staged register while its group's commit   Not acknowledged until the group has taken effect, then
 is pending                                            performed; so every committed set is applied whole
-COMMIT with a bit whose group is pending              Not acknowledged until that group has taken effect
-COEF_DATA write while a COPY commit is pending        Not acknowledged until the copy is done
-COEF_DATA read or write during the initialization     Not acknowledged until the pass has ended
-pass
-COEF_DATA read or write while the spectral pass       Waits for the end of the spectral pass, at most about
-uses the coefficient or auto-spectrum memory          1,100 cycles
+Write to a staged register while its group is not     Performed at once. It changes nothing, in the block being
+pending                                               processed or in any later one, until the group's next
+                                                      COMMIT
+COMMIT with a bit whose group is pending              Not acknowledged until that group has taken effect. The
+                                                      other groups of the same write wait with it
+COMMIT while a block is processed                     The running block is never changed. A block starts only
+                                                      once its reference block is complete, so the tag is later
+                                                      than every block that has started
 Two commits of one group                              The second waits for the first, as above
+PARAMS and COPY commits pending with different tags   Each takes effect at its own tagged block, the earlier
+                                                      commit first
 Commit against a reference block boundary             The tag is fixed by the samples accepted when the core
                                                       performs the write; a sample accepted in the same cycle
                                                       counts as accepted after it
+COEF_DATA write while a COPY commit is pending        Not acknowledged until the copy is done
+COEF_DATA read while a COPY commit is pending         Performed. It returns the active coefficient, which
+                                                      becomes the host value when the spectral pass of the
+                                                      tagged block ends
+COEF_DATA read or write during the initialization     Not acknowledged until the pass has ended
+pass
+COEF_DATA read or write while the spectral pass uses  Waits for the end of the spectral pass, at most about
+the coefficient or auto-spectrum memory               1,100 cycles. New accesses are held from eight slots
+                                                      before the pass, so one already started is done before it
+Write 1 to LATE_REF or COEF_ERR in the cycle in       The bit stays set, because the event wins over the clear
+which its event recurs
 Any core access during a core reset                   Not acknowledged until the core is out of reset and the
                                                       access is done; STATUS answers throughout
+Core reset while the core performs an access          The core drops the access. Unless its acknowledge has
+                                                      already reached the register port, the held request is
+                                                      taken again once the core is out of reset and performed on
+                                                      the cleared registers. The host sees one acknowledge
 Configuration reset during an access                  The access is either done in the core or not started;
                                                       after the reset no new access starts until the core is
                                                       idle and its acknowledge is low
-Stream access against the sequencer on a shared       The stream wins; the sequencer waits a cycle
-memory
+Configuration and core reset together                 Both sides are cleared, and the access in flight is
+                                                      dropped without an acknowledge. After both resets rise, in
+                                                      either order, a request that is still high is taken as a
+                                                      new access. It waits until the core is out of reset, while
+                                                      STATUS answers as soon as the register port is
+Stream access against the sequencer on a shared       The stream wins. The sequencer holds its schedule for
+memory                                                every cycle in which a stream uses the memory
+Both streams on one memory                            Never happens. The reference stream writes only u_mem_ref.
+                                                      The composite stream makes the residual read (even sample)
+                                                      and the composite write (odd sample) on u_mem_cmp, one
+                                                      access per accepted sample, and res_* is fed from a
+                                                      four-entry queue without a memory access
 SRAM test access (mbist_en high)                      Takes the memories from the datapath; use it only with the
                                                       streams idle, and reset the core afterwards
+SRAM test access during a core reset                  Not performed, because the test select and every wrapper's
+                                                      request register are held clear in reset
 ====================================================  ==========================================================
 
 Resets
