@@ -339,8 +339,11 @@ operand in the cycle in which its address is presented, and a write is
 readable in the next cycle, with no bypass. It has six read ports (two
 butterfly operands, the spectral operands V and Y, and two for the store path)
 and four write ports (two butterfly results, or V and E in the spectral pass,
-and two for the load path). The schedule needs eight entries; the rest deepen
-the load queue that absorbs stream conflicts, so throughput does not depend on
+and two for the load path). The schedule uses eight entries at fixed
+addresses, so RF_ENTRIES is 8. Stream conflicts are absorbed by two landing
+buffers of three words each, one for loads and one for twiddles, which take
+the SRAM data that returns while a stream access holds the stage pipeline.
+Entries above eight would have no reader, so throughput does not depend on
 the size.
 
 Clocks, resets and modes
@@ -421,17 +424,74 @@ TopMetal1 stripes over the whole core, which carry the block's supply pins.
 Over the standard cells the Metal1 rails connect to TopMetal1 directly, which
 leaves Metal5 to the signals there. TopMetal2 is left to the chip.
 
-The clock root is at the center of the die, fed up the south street, with an
-insertion delay of at most 2.7 ns and a skew of at most 0.6 ns to every
-flip-flop and SRAM clock pin.
+Clock tree
+----------
+
+The clk pin enters through the south street, and a trunk of two buf_16
+stages carries the clock to the root at the center of the die. There the
+clock splits into two free-running nets, each driven by a buf_16:
+
+- The root cluster holds the unit and SRAM gates of the RTL (the u_cg_*
+  instances) and one copy of a unit gate for every synthesis gate behind
+  that unit gate. Groups of eight gates are driven by a buf_8 each, and two
+  buf_16 share the group buffers.
+- The always-on tree reaches the registers that no RTL gate stops (the
+  synchronizers, the state and handshake registers) and the synthesis gates
+  in front of the rest. The synthesis gates stand at their registers, so
+  their enables stay local.
+
+Every other clock wire is behind a gate and stops in idle. A unit gate drives
+its unit's tree from the root cluster, and an SRAM gate drives one buffered
+wire to its macro. A unit-gate copy drives one buffered wire to its synthesis
+gate, which stands at the center of its registers and drives their tree. No
+gate stands behind another gate in the root cluster, and the only gates behind
+a gate are the synthesis gates, each one level below a copy.
+
+Branches are balanced by delay buffers. Working down from the root, a branch
+whose registers would all arrive at least 0.1 ns before the latest register
+gets buffers between its driver and its loads, as high in the tree as its
+registers allow, so that one chain of sg13g2_buf_2 serves many branches. The
+buffer next to the loads has the driver's size. Where the chain stands ahead
+of gates, their enables gain the same time, because a gate clocked early
+takes that time from the path that launches its enable. SRAM clock pins are
+balanced to 0.2 ns before the registers, so the SRAMs lead their
+read-capture registers. Tree buffers are sg13g2_buf_16 on the trunk, at the
+root and on the branches that the builder sizes, and sg13g2_buf_8 at the root
+cluster's groups and at the leaves that are split for fanout or spread.
+
+The budget at the slow corner is an insertion delay of at most 2.7 ns and a
+skew of at most 0.6 ns to every flip-flop and SRAM clock pin.
+
+==========================================  ===============  ================
+Segment                                     Delay at slow    Stops in idle
+==========================================  ===============  ================
+Trunk, clk pin to the root buffers          0.55 ns          no
+Root cluster, three buffers to the gates    0.45 ns          no
+Gate                                        0.30 ns          yes
+Tree and balancing buffers to a register    1.20 ns          yes
+Total to the latest register                2.50 ns          margin 0.20 ns
+==========================================  ===============  ================
+
+The tree is built to a skew of 0.3 ns, with 0.2 ns of it the SRAMs' lead, so
+that routing and the ECO keep 0.3 ns for the final skew. Clock pins see at
+most 150 ps of slew at the typical corner, and port registers arrive within
+0.5 ns of the mean register arrival.
+
+The idle target sets the power of the free-running part. At the slow corner
+the standard cells take about 25.4 mW at full load, so idle may take at most
+3.8 mW. The tree in which every gate stood at its registers took 4.8 mW in
+idle, nearly all of it in the free-running tree, so the free-running part
+must lose at least 1.0 mW at slow (1.3 mW at typical, where full load is
+about 30.5 mW).
 
 Sizes and margins
 -----------------
 
-- Size: the first synthesis gave 37,922 logic cells (without buffers, ties
-  and SRAMs) and 4,998 flip-flops, 22% over the plan's estimate of 31,000.
-  The register file does not change this, because the schedule uses eight
-  entries at fixed addresses; RF_ENTRIES is 8.
+- Size: the planned size is about 37,900 logic cells (without buffers, ties
+  and SRAMs) and 5,000 flip-flops, as measured by synthesis at RF_ENTRIES = 8
+  (37,922 and 4,998 at the RTL freeze). This corrects the original estimate
+  of 31,000, which was 22% low. The register file cannot move the size,
+  because the schedule uses eight entries at fixed addresses.
 - Outline: the outline is fixed from the netlist of the RTL freeze. After
   scan replacement its cells take 664,722 µm² and the SRAMs 731,753 µm², so
   a core of 54% starting utilization at 1.5:1 is 1,976.64 × 1,307.88 µm

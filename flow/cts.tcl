@@ -103,16 +103,29 @@ proc gate_outputs {} {
   return $pairs
 }
 
-# Give each gate behind a gate a copy of the gate ahead
-# Synthesis puts its own clock gates behind the units' gates, and the builder then grows a tree under the
-# unit gate to reach them and another under each of them: in run r09 the deepest registers sat behind a
-# unit gate, three buffer levels, a second gate and five more levels. Each gate behind another now gets its
-# own copy of the gate ahead (same enable, test enable and clock), placed beside it, so that only one short
-# wire joins the two and the unit gate's tree serves its own registers alone. Every register keeps the same
-# clock function: the free clock, gated by the unit's enable and then by its own.
+# Gather the root gates
+# The unit and SRAM gates of the RTL (u_cg_*) form the root cluster at the centre of the die, so that the
+# free-running tree ends there and every wire from the root out to a unit or an SRAM stops with its gate.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set root_gates {}
+foreach {inst output} [gate_outputs] {
+  if {[regexp {(^|\.)u_cg_\w+\.u_cell$} [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+
+# Give each gate behind a unit gate a copy of the unit gate
+# A gate behind a unit gate would wait for the unit's whole tree, about three buffer levels, before its own
+# tree starts. Its copy at the root drives it over one buffered wire instead. Every register keeps the same
+# clock function: the free clock, gated by the unit's enable and then by its own. A unit gate without
+# registers of its own serves its first gate itself.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set copies 0
-foreach {inst output} [gate_outputs] {
+foreach inst $root_gates {
+  set output [[$inst findITerm GCLK] getNet]
   set children {}
   set others 0
   foreach iterm [$output getITerms] {
@@ -125,7 +138,6 @@ foreach {inst output} [gate_outputs] {
       incr others
     }
   }
-  # With no register of its own, the gate itself serves its first child.
   foreach child [lrange $children [expr {$others > 0 ? 0 : 1}] end] {
     set copy [odb::dbInst_create $block $gate_master gatecopy_$copies]
     foreach pin {GATE SCE CLK} {
@@ -139,16 +151,61 @@ foreach {inst output} [gate_outputs] {
     $child disconnect
     $child connect $net
     [$copy findITerm GCLK] connect $net
-    $copy setLocation {*}[[$child getInst] getLocation]
     $copy setPlacementStatus PLACED
+    lappend root_gates $copy
     incr copies
   }
 }
-puts "cts: copied clock gates for $copies gates behind gates"
+puts "cts: copied unit gates for $copies gates behind them"
 
-# Move each clock gate to its sinks
-# A gate left where the placer put it drives a long wire to its subtree, which the builder then balances
-# every other branch against. Gates behind gates come first, so that their parents see the moved places.
+# Place the root cluster
+set columns 10
+set index 0
+foreach gate $root_gates {
+  set column [expr {$index % $columns}]
+  set row [expr {$index / $columns}]
+  $gate setLocation [expr {$centre_x + int(($column - $columns / 2) * 10 * $dbu)}] \
+    [expr {$centre_y + int(($row - 4) * 3.78 * $dbu)}]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+puts "cts: placed [llength $root_gates] gates in the root cluster"
+set root_names {}
+foreach gate $root_gates {
+  lappend root_names [$gate getName]
+}
+
+# Split the free-running clock at the root
+# The root cluster hangs on a net of its own and the always-on registers and synthesis gates on another, both
+# driven from the centre, so that the cluster is not one more sink of a die-wide tree.
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach name {clk_root clk_free} {
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $centre_x [expr {$centre_y - int(20 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  dict set split_nets $name $net
+}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match clk_*_buf [$inst getName]]} {
+    continue
+  }
+  set target [expr {[$inst getName] in $root_names ? "clk_root" : "clk_free"}]
+  $iterm disconnect
+  $iterm connect [dict get $split_nets $target]
+}
+
+# Move the other gates to their sinks
+# Synthesis gates and gates behind gates stand at the centre of their registers, deepest first, so that their
+# enable nets stay short and their parents see the moved places.
 proc gate_sinks {gate} {
   set sinks {}
   set net [[$gate findITerm GCLK] getNet]
@@ -172,17 +229,14 @@ proc gate_depth {gate} {
   return $depth
 }
 set gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+foreach {inst output} [gate_outputs] {
+  if {[$inst getName] ni $root_names} {
     lappend gates [list [gate_depth $inst] $inst]
   }
 }
 foreach entry [lsort -integer -index 0 $gates] {
   set gate [lindex $entry 1]
   set sinks [gate_sinks $gate]
-  if {![llength $sinks]} {
-    continue
-  }
   set x 0.0
   set y 0.0
   foreach iterm $sinks {
@@ -197,33 +251,68 @@ foreach entry [lsort -integer -index 0 $gates] {
 detailed_placement
 puts "cts: moved [llength $gates] clock gates to their sinks"
 
-# Take the SRAM gates off the tree builder
-# It would treat the SRAM clock pins as macro sinks and balance them apart from the registers. Each SRAM's
-# own gate, now beside its clock pin, is joined to the register tree after the tree is built.
-set sram_gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
-    set gate [$driver getInst]
-    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
-      error "cts: [$inst getName] is not clocked through its own clock gate"
-    }
-    lappend sram_gates $gate
-    [$gate findITerm CLK] disconnect
-  }
+# Drive the root cluster
+# Each group of eight gates, taken from west to east, gets a buf_8 at its centre, and two buf_16 beside the
+# root buffer share the group buffers, so that every gate sees the clock two buffers after the root. The
+# builder is not given these nets.
+set root_pins {}
+foreach gate $root_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  lappend root_pins [list $x $y [$gate getName]/CLK $gate]
 }
+set root_pins [lsort -integer -index 0 $root_pins]
+set group_buffers {}
+for {set first 0} {$first < [llength $root_pins]} {incr first 8} {
+  set group [lrange $root_pins $first [expr {$first + 7}]]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $group {
+    lassign $sink x y pin gate
+    lappend pins [sta::find_pin $pin]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name rootbuf_[llength $group_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net clk_root -load_pins $pins -buffer_name $name \
+    -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+  lappend group_buffers [[[$gate findITerm CLK] getNet] getFirstOutput]
+}
+set half [expr {([llength $group_buffers] + 1) / 2}]
+foreach {index part} [list 0 [lrange $group_buffers 0 [expr {$half - 1}]] 1 [lrange $group_buffers $half end]] {
+  set pins {}
+  foreach entry $part {
+    lappend pins [sta::find_pin [[$entry getInst] getName]/A]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net clk_root -load_pins $pins -buffer_name rootmid_$index \
+    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu - 20}]]
+}
+detailed_placement
+puts "cts: drove the root cluster through [llength $group_buffers] group buffers"
 
-# Build the tree
-# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters take at most 8 sinks and
-# the trunk is buffered every 200 um. Non-default rules stay off, because repair_timing can stop on them
-# (ODB-0445), and so do dummy loads, for which the builder finds no physical inverter (CTS-0118).
+# Build a tree on each clock net
+# Every clock net, the free-running ones from the ports and the output of every gate, gets a tree of its own,
+# and the builder balances none of them against another: its balancing pads the free-running part ahead of
+# the gates, which runs in idle. The branches are balanced below the gates afterwards. IHP's Liberty limits
+# every net to a fanout of 8, clock nets too, so leaf clusters take at most 8 sinks and the trunk is
+# buffered every 200 um. Non-default rules stay off, because repair_timing can stop on them (ODB-0445), and
+# so do dummy loads, for which the builder finds no physical inverter (CTS-0118).
+set clock_nets [list $clock_net [[$block findBTerm cfg_clk] getNet] [dict get $split_nets clk_free]]
+foreach {inst output} [gate_outputs] {
+  lappend clock_nets $output
+}
+set names {}
+foreach net $clock_nets {
+  lappend names [$net getName]
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -clk_nets $names
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+report_arrivals built
 
 # Buffer the gates that drive long wires
 # The builder splits a gated net into a tree for the gates behind it and one for its registers, and the
@@ -376,219 +465,218 @@ estimate_parasitics -placement
 puts "cts: added $spread buffers to clock nets whose registers lie far from their driver"
 report_arrivals "gates buffered"
 
-# Trim the delay padding
-# The builder pads each branch up to its slowest one, which the gate buffers above made faster. A delay
-# buffer goes wherever every register below it still arrives after the earliest register of the tree, at
-# the slow corner, and its driver keeps at most 8 sinks.
+# Balance the branches
+# Each tree stops at its gate, so the branches reach their registers at different times. Working down from
+# the ports, a net whose every sink below would still arrive at least 0.1 ns before its goal gets delay
+# buffers between its driver and its loads: one of the driver's size and sg13g2_buf_2 ahead of it, placed at
+# the centre of the loads. The goal is the latest register's arrival at the slow corner, and for the SRAM
+# clock pins 0.2 ns earlier, so that the SRAMs lead their read-capture registers. Delay goes as high in the
+# tree as the sinks allow, so that one chain of small buffers serves many branches. Where that is ahead of
+# gates it also gives their enables time, since a gate clocked early takes it from the path that launches
+# its enable, and a few buf_2 cost little in idle. A net whose only load is a tree cell passes its delay on
+# to that cell's net, so that the buffers stand out in the units and not in the root cluster, where in a
+# trial they crowded the centre and legalization moved them up to 80 um.
+proc tree_cell {master} {
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                [string match sg13g2_*lgcp* $master]}]
+}
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_cell [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_below [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
 proc slow_arrival {pin} {
-  set arrivals [pin_arrivals $pin]
+  set arrivals [pin_arrivals [sta::find_pin $pin]]
   if {![dict exists $arrivals clk slow]} {
     return ""
   }
   return [dict get $arrivals clk slow]
 }
-proc earliest_below {net} {
-  global earliest
-  if {[info exists earliest($net)]} {
-    return $earliest($net)
+
+# Measure every sink
+proc measure_sinks {} {
+  global arrival goal latest
+  set block [ord::get_db_block]
+  set arrival {}
+  foreach pin [sinks_below [[$block findBTerm clk] getNet]] {
+    set time [slow_arrival $pin]
+    if {$time ne ""} {
+      dict set arrival $pin $time
+    }
   }
-  set time 1.0
+  if {![info exists latest]} {
+    set latest 0.0
+    dict for {pin time} $arrival {
+      if {![string match */A_CLK $pin]} {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+  }
+  set goal {}
+  dict for {pin time} $arrival {
+    dict set goal $pin [expr {[string match */A_CLK $pin] ? $latest - 0.2e-9 : $latest}]
+  }
+}
+
+# Plan the delay buffers of one pass
+# Each buffer is counted at 0.13 ns, a little more than a buf_2 gives once legalized, and a net takes one
+# only with 0.1 ns to spare, so that a pass stops short of the goal and the next pass, on measured arrivals
+# after legalization, adds the rest. Registers that share a net with tree cells and arrive early get a delay
+# buffer of their own.
+proc room_of {pins} {
+  global arrival goal
+  set room 1.0
+  foreach pin $pins {
+    if {[dict exists $arrival $pin]} {
+      set room [expr {min($room, [dict get $goal $pin] - [dict get $arrival $pin])}]
+    }
+  }
+  return $room
+}
+proc shift_pins {pins count} {
+  global arrival
+  foreach pin $pins {
+    if {[dict exists $arrival $pin]} {
+      dict set arrival $pin [expr {[dict get $arrival $pin] + $count * 0.13e-9}]
+    }
+  }
+}
+proc load_centre {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+proc plan_pads {net} {
+  global arrival plan
+  set sinks [sinks_below $net]
+  set room [room_of $sinks]
+  if {$room >= 1.0} {
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set driver [$net getFirstOutput]
+  set single [expr {[llength $loads] == 1 && [tree_cell [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  if {$room >= 0.1e-9 && $driver ne "NULL" && [llength [$net getBTerms]] == 0 && !$single} {
+    set count [expr {max(1, int($room / 0.13e-9))}]
+    lappend plan [list net $driver $count {}]
+    shift_pins $sinks $count
+  }
+  set registers {}
+  set cells 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-      set arrival [slow_arrival [sta::find_pin [$inst getName]/CLK]]
-      if {$arrival ne ""} {
-        set time [expr {min($time, $arrival)}]
+    if {[tree_cell [[$inst getMaster] getName]]} {
+      incr cells
+    } else {
+      lappend registers [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$cells > 0 && [llength $registers] > 0 && $driver ne "NULL"} {
+    set room [room_of $registers]
+    if {$room >= 0.1e-9 && $room < 1.0} {
+      set early {}
+      foreach pin $registers {
+        if {[room_of [list $pin]] >= 0.1e-9} {
+          lappend early $pin
+        }
       }
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]} {
+      lappend plan [list pins $driver 1 $early]
+      shift_pins $early 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [tree_cell [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set time [expr {min($time, [earliest_below [$output getNet]])}]
+          plan_pads [$output getNet]
         }
       }
     }
   }
-  set earliest($net) $time
-  return $time
-}
-proc sink_count {net} {
-  global sink_counts
-  if {![info exists sink_counts($net)]} {
-    set sink_counts($net) [expr {[llength [$net getITerms]] - 1}]
-  }
-  return $sink_counts($net)
-}
-proc trim_padding {net removed floor} {
-  global trimmed sink_counts
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set output ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
-        set output [$candidate getNet]
-      }
-    }
-    if {$output eq ""} {
-      continue
-    }
-    set saved $removed
-    if {[string match delaybuf_* [$inst getName]]} {
-      set delay [expr {[slow_arrival [sta::find_pin [$inst getName]/X]] - [slow_arrival [sta::find_pin [$inst getName]/A]]}]
-      set merged [expr {[sink_count $net] - 1 + [sink_count $output]}]
-      if {[earliest_below $output] - $removed - $delay >= $floor && $merged <= 8} {
-        lappend trimmed [$inst getName]
-        set saved [expr {$removed + $delay}]
-        set sink_counts($net) $merged
-        set sink_counts($output) $merged
-      }
-    }
-    trim_padding $output $saved $floor
-  }
-}
-set trimmed {}
-set floor [lindex [dict get [clock_arrival [flop_clock_pins]] clk slow] 0]
-trim_padding [[$block findBTerm clk] getNet] 0.0 $floor
-if {[llength $trimmed] > 0} {
-  remove_buffers {*}$trimmed
-}
-estimate_parasitics -placement
-puts "cts: removed [llength $trimmed] delay buffers"
-report_arrivals "padding trimmed"
-
-# Hang each SRAM gate on the register tree
-# Each SRAM gate gets a buffer of its own (sramclkbuf_N), which stands beside the tree buffer that feeds it
-# and drives the long wire to the gate. The tree buffer then sees one small input, so the SRAM clocks do not
-# slow the registers below it (in run r09's placement three SRAM gates on one tree buffer loaded it with
-# 0.36 pF and clocked one SRAM 0.5 ns after its goal). The buffer takes its clock from the tree buffer whose
-# arrival, plus the delay through the buffer, its wire and the gate, lands nearest 0.05 ns after the
-# earliest flip-flop arrival at the slow corner, with 0.1 ps charged for each micron of wire. A tap that
-# would clock the SRAM more than 0.12 ns before the goal is taken only when no other is left, because the
-# SRAMs would then widen the skew of the whole tree. The SRAMs then lead most registers, which saves hold
-# buffers on their inputs and time on their long read paths, and stay inside the skew of the registers.
-# Only ungated buffers with fewer than 8 sinks qualify, since the gate must see the free-running clock,
-# and for the fanout limit.
-set goal [expr {[lindex [dict get [clock_arrival [flop_clock_pins]] clk slow] 0] + 0.05e-9}]
-proc ungated {inst} {
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set inst [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
-}
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]
-      && [ungated $inst]} {
-    set arrivals [pin_arrivals [sta::find_pin [$inst getName]/X]]
-    if {[dict exists $arrivals clk slow]} {
-      lappend taps $inst [dict get $arrivals clk slow]
-    }
-  }
 }
 
-# Put a buffer ahead of each SRAM gate
-set sram_buffers {}
-set master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach gate $sram_gates {
-  set index [llength $sram_buffers]
-  set buffer [odb::dbInst_create $block $master sramclkbuf_$index]
-  set net [odb::dbNet_create $block sramclk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  [$gate findITerm CLK] connect $net
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setPlacementStatus PLACED
-  dict set sram_buffers $gate $buffer
-}
-
-proc hang_gate {gate delay taps goal} {
-  global sram_buffers
-  set block [ord::get_db_block]
-  set buffer [dict get $sram_buffers $gate]
-  lassign [$gate getLocation] gate_x gate_y
-  set clock [$buffer findITerm A]
-  if {[$clock getNet] ne "NULL"} {
-    $clock disconnect
+# Add the delay buffers
+# The first buffer of a net has the driver's size and drives the loads; the others are buf_2 ahead of it.
+set pads 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  measure_sinks
+  if {$pass == 1} {
+    puts [format "cts: balancing %d sinks to %.3f ns at slow" [dict size $arrival] [sta::time_sta_ui $latest]]
   }
-  set best ""
-  set best_cost 1.0
-  foreach {tap arrival} $taps {
-    set net [[$tap findITerm X] getNet]
-    if {[llength [$net getITerms]] > 8} {
-      continue
-    }
-    lassign [$tap getLocation] tap_x tap_y
-    set distance [expr {(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
-    set cost [expr {abs($arrival + $delay - $goal) + $distance * 0.1e-12}]
-    if {$arrival + $delay < $goal - 0.12e-9} {
-      set cost [expr {$cost + 1e-9}]
-    }
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no free tree buffer for [$gate getName]"
-  }
-  $clock connect [[$best findITerm X] getNet]
-  $buffer setLocation {*}[$best getLocation]
-  return $best
-}
-
-# Hang the gates first with 0.35 ns through buffer, wire and gate, then again with the delay measured on the
-# last choice, until no gate changes its tree buffer or four rounds have passed.
-set tapped {}
-foreach gate $sram_gates {
-  dict set tapped $gate [hang_gate $gate 0.35e-9 $taps $goal]
-}
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set srams {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set gate [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
-      while {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
-        set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
-      }
-      dict set srams $gate [dict get [pin_arrivals [sta::find_pin [$inst getName]/A_CLK]] clk slow]
-    }
-  }
-  set changed 0
-  dict for {gate tap} $tapped {
-    set delay [expr {[dict get $srams $gate] - [dict get $taps $tap]}]
-    set choice [hang_gate $gate $delay $taps $goal]
-    if {$choice ne $tap} {
-      incr changed
-    }
-    dict set tapped $gate $choice
-  }
-  if {!$changed} {
+  set plan {}
+  plan_pads [[$block findBTerm clk] getNet]
+  if {![llength $plan]} {
     break
   }
+  set added 0
+  foreach entry $plan {
+    lassign $entry kind driver count pins
+    set location [load_centre [$driver getNet]]
+    if {$kind eq "pins"} {
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lappend loads [sta::find_pin $pin]
+        lassign [[lindex [sta::sta_to_db_pin [sta::find_pin $pin]] 0] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+      insert_buffer -net [[$driver getNet] getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -buffer_name padbuf_$pads -location $location
+      incr pads
+      incr added
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set cell [expr {[string match sg13g2_buf_* $master] ? $master : "sg13g2_buf_4"}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [[$driver getNet] getName] -buffer_cell $cell -buffer_name padbuf_$pads -location $location
+      set cell sg13g2_buf_2
+      incr pads
+      incr added
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts "cts: pass $pass added $added delay buffers on [llength $plan] nets"
 }
-estimate_parasitics -placement
-dict for {gate tap} $tapped {
-  puts [format "cts: %s hangs on %s (%.3f ns)" [$gate getName] [$tap getName] [sta::time_sta_ui [dict get $taps $tap]]]
-}
-report_arrivals tree
+report_arrivals balanced
 
 # Legalize the tree buffers
 detailed_placement
