@@ -204,3 +204,86 @@ Architecture changes
        the size.
      - ``test=paced``, ``test=workload`` and ``test=backpressure``, which run
        with stream conflicts, bit-exact.
+
+Implementation review
+---------------------
+
+After run r13 the implementation was read against the specification: the
+flow scripts, runs r09 to r13 and the routed layout picture. Each finding is
+covered by a run that shows it fixed, or by a record of why it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - The tree stage moved every clock gate to its registers and copied unit
+       gates beside the 52 synthesis gates behind them, so 111 gates hung on
+       one die-wide free-running tree, padded with buf_16 ahead of the gates.
+       It gave the idle miss (19.0% at slow), enables clocked 1.5 ns early,
+       492 ps of clock-pin slew and 2.79 ns of insertion at slow.
+     - high
+     - The specification's clock plan (section Clock tree): a root cluster of
+       the unit and SRAM gates and the copies, an always-on net for the rest,
+       one tree per clock net, and branches balanced by chains of small
+       buffers at their loads.
+     - Run r15 (tree stage and global route); the full runs after it.
+   * - I2
+     - Enables of the root-level gates are launched by registers that the
+       tree clocks later than the gates, over nets that reach the centre.
+     - medium
+     - The chains that balance the tree stand as high as the sinks allow, so
+       gates whose registers are early take their clock later and their
+       enables gain the time. The RTL change that registers each enable beside
+       its gate was not made; the full runs show whether this class remains.
+     - Run r15 (mbist_en to a synthesis gate's enable, -0.40 ns with chains
+       below the gates only, -0.07 ns with chains above them).
+   * - I3
+     - The idle-power check measured at typical, while the specification
+       states its targets at slow.
+     - medium
+     - The check judges the slow corner (slow Liberty and SPEF, leakage
+       included) and prints typical beside it.
+     - Run r13's netlist re-measured: 19.0% at slow, 19.4% at typical.
+   * - I4
+     - The SRAM wrapper registers were placed towards their logic, so two
+       u_mem_cross pins broke their slew and capacitance limits.
+     - medium
+     - A step ahead of global placement packs each wrapper's request, capture
+       and own registers in front of the pins they serve.
+     - Run r16 at placement; its full run.
+   * - I5
+     - The cross-spectrum memory sits at the north-west corner, away from the
+       spectral datapath, and its write data detours round work bank A.
+     - low
+     - Measured and tried: the swap to coef, cross, auto cuts the cross
+       memory's distance and TNS but moves the other two away and leaves WNS
+       worse. The order stays.
+     - Run r16.
+   * - I6
+     - The ECO read one nominal SPEF at both corners and timed r13's final
+       layout 0.46 ns better than sign-off.
+     - high
+     - The ECO reads a SPEF for each corner, scaled as sign-off scales it,
+       ahead of the constraints.
+     - Run r14: the worst 100 paths within 2 ps of sign-off.
+   * - I7
+     - Runs brought one checkout forward across commits at 6 threads, while
+       CI used 8 and the Makefile's default was 4.
+     - low
+     - The Makefile fixes 8 threads for every stage. The README's figures come
+       from one make signoff of a clean checkout at one commit.
+     - The full runs after run r15.
+   * - I8
+     - The specification's register-file section still described a load
+       queue, and the planned size was the original estimate.
+     - low
+     - The section describes the landing buffers with RF_ENTRIES = 8, and the
+       planned size is the measured one (about 37,900 logic cells).
+     - The specification's sections Operand register file and Sizes and
+       margins.

@@ -23,6 +23,8 @@ r11    sign-off    -1.909    -53.1     +0.013    0           0          810,660 
 r12    sign-off    -1.323    -35.1     -0.034    0           0          813,530     r12_long_net_bound.rst
 r13    sign-off    -0.542    -5.18     +0.008    0           0          814,120     r13_second_eco_round.rst
 r14    ECO timing  -0.542    -5.18     n/a       n/a         not run    n/a         r14_eco_correlation.rst
+r15    global rt.  -0.474    -42.3     -0.029    0           not run    n/a         r15_root_cluster_tree.rst
+r16    placement   -0.129    -2.19     n/a       76          not run    n/a         r16_sram_interface_and_floorplan.rst
 =====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -35,4 +37,7 @@ on the kit's main deck; area is the command's cell_area_um2 figure), and run
 r10's the flow's after the tree, on r09's placed database with the changes
 that its record lists. Runs r11 to r13 are sign-off figures like r09's (r13's overflow is r12's global route).
 Run r14 re-times r13's final database with the ECO's own set-up after its
-correction, and its figures equal r13's sign-off figures.
+correction, and its figures equal r13's sign-off figures. Run r15's are the
+flow's at global route after repair with the rebuilt clock tree, and run r16's
+the flow's at placement with the SRAM wrapper registers packed at their pins
+(its overflow is the placement report's global route).
