@@ -6,26 +6,26 @@ the slow corner, hold is at the fast corner, both with ideal clocks before the
 clock tree. Overflow counts congested gcells after global routing with ten
 congestion iterations. Area is standard-cell area without the SRAMs.
 
-=====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
-Run    Stage       WNS (ns)  TNS (ns)  Hold (ns) Overflow    DRC        Area (µm²)  Record
-=====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
-r01    placement   -1.907    -511.3    -0.278    216         not run    766,014     r01_first_placement.rst
-r02    placement   +0.124    0.000     -0.278    98          not run    713,627     r02_pipelined_products.rst
-r03    placement   -0.275    -2.606    -0.269    103         not run    716,376     r03_test_select_path.rst
-r04    placement   -0.028    -0.104    -0.282    3           not run    711,087     r04_registered_test_select.rst
-r06    placement   -0.046    -0.200    -0.282    0           not run    711,542     r06_stitched_placement.rst
-r05    global rt.  -2.92     n/a       -0.74     0           not run    n/a         r05_clock_tree_trial.rst
-r07    sign-off    -1.363    -32.0     -0.057    0           see rec.   see rec.    r07_first_full_pass.rst
-r08    clock tree  -0.410    -1.200    n/a       n/a         not run    n/a         r08_clock_tree_depth.rst
-r09    sign-off    -2.022    -60.1     -0.025    0           0          815,140     r09_renamed_port_registers.rst
-r10    clock tree  -0.045    -0.315    n/a       n/a         not run    n/a         r10_tree_and_long_nets.rst
-r11    sign-off    -1.909    -53.1     +0.013    0           0          810,660     r11_reworked_tree.rst
-r12    sign-off    -1.323    -35.1     -0.034    0           0          813,530     r12_long_net_bound.rst
-r13    sign-off    -0.542    -5.18     +0.008    0           0          814,120     r13_second_eco_round.rst
-r14    ECO timing  -0.542    -5.18     n/a       n/a         not run    n/a         r14_eco_correlation.rst
-r15    global rt.  -0.474    -42.3     -0.029    0           not run    n/a         r15_root_cluster_tree.rst
-r16    placement   -0.129    -2.19     n/a       76          not run    n/a         r16_sram_interface_and_floorplan.rst
-=====  ==========  ========  ========  ========  ==========  =========  ==========  ====================================
+===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
+Run  Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (µm²)  Record
+===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
+r01  placement   -1.907    -511.3    -0.278     216       not run   766,014     r01_first_placement.rst
+r02  placement   +0.124    0.000     -0.278     98        not run   713,627     r02_pipelined_products.rst
+r03  placement   -0.275    -2.606    -0.269     103       not run   716,376     r03_test_select_path.rst
+r04  placement   -0.028    -0.104    -0.282     3         not run   711,087     r04_registered_test_select.rst
+r06  placement   -0.046    -0.200    -0.282     0         not run   711,542     r06_stitched_placement.rst
+r05  global rt.  -2.92     n/a       -0.74      0         not run   n/a         r05_clock_tree_trial.rst
+r07  sign-off    -1.363    -32.0     -0.057     0         see rec.  see rec.    r07_first_full_pass.rst
+r08  clock tree  -0.410    -1.200    n/a        n/a       not run   n/a         r08_clock_tree_depth.rst
+r09  sign-off    -2.022    -60.1     -0.025     0         0         815,140     r09_renamed_port_registers.rst
+r10  clock tree  -0.045    -0.315    n/a        n/a       not run   n/a         r10_tree_and_long_nets.rst
+r11  sign-off    -1.909    -53.1     +0.013     0         0         810,660     r11_reworked_tree.rst
+r12  sign-off    -1.323    -35.1     -0.034     0         0         813,530     r12_long_net_bound.rst
+r13  sign-off    -0.542    -5.18     +0.008     0         0         814,120     r13_second_eco_round.rst
+r14  ECO timing  -0.542    -5.18     n/a        n/a       not run   n/a         r14_eco_correlation.rst
+r15  global rt.  -0.474    -42.3     -0.029     0         not run   n/a         r15_root_cluster_tree.rst
+r16  placement   -0.129    -2.19     n/a        76        not run   n/a         r16_sram_interface_and_floorplan.rst
+===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
 its timing is after the clock tree, with propagated clocks, and is not
