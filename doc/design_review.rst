@@ -232,7 +232,9 @@ covered by a run that shows it fixed, or by a record of why it stands.
        the unit and SRAM gates and the copies, an always-on net for the rest,
        one tree per clock net, and branches balanced by chains of small
        buffers at their loads.
-     - Run r15 (tree stage and global route); the full runs after it.
+     - Runs r15 and r17: idle power 14.0% at slow, clock-pin slew and
+       insertion still open on leaf nets that straddle a work bank (run r19
+       splits every clock net at the work-bank row).
    * - I2
      - Enables of the root-level gates are launched by registers that the
        tree clocks later than the gates, over nets that reach the centre.
@@ -240,9 +242,10 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - The chains that balance the tree stand as high as the sinks allow, so
        gates whose registers are early take their clock later and their
        enables gain the time. The RTL change that registers each enable beside
-       its gate was not made; the full runs show whether this class remains.
+       its gate was not made, because no enable path misses after routing.
      - Run r15 (mbist_en to a synthesis gate's enable, -0.40 ns with chains
-       below the gates only, -0.07 ns with chains above them).
+       below the gates only, -0.07 ns with chains above them); run r17, in
+       which none of the 34 setup misses ends on a gate's enable.
    * - I3
      - The idle-power check measured at typical, while the specification
        states its targets at slow.
@@ -254,9 +257,13 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - The SRAM wrapper registers were placed towards their logic, so two
        u_mem_cross pins broke their slew and capacitance limits.
      - medium
-     - A step ahead of global placement packs each wrapper's request, capture
-       and own registers in front of the pins they serve.
-     - Run r16 at placement; its full run.
+     - A step ahead of global placement packed each wrapper's request,
+       capture and own registers in front of the pins they serve. It cured the
+       pins but stretched the test port's write-data paths across the die, so
+       it was not adopted. With the rebuilt tree and the corrected ECO, no SRAM
+       pin breaks a limit without it.
+     - Run r16 at placement; run r18 (with the step, setup -1.84 ns) against
+       run r17 (without it, every SRAM pin within its limits).
    * - I5
      - The cross-spectrum memory sits at the north-west corner, away from the
        spectral datapath, and its write data detours round work bank A.
@@ -278,7 +285,7 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - low
      - The Makefile fixes 8 threads for every stage. The README's figures come
        from one make signoff of a clean checkout at one commit.
-     - The full runs after run r15.
+     - Run r17, one make signoff of a clean checkout of commit 7af7cb4.
    * - I8
      - The specification's register-file section still described a load
        queue, and the planned size was the original estimate.

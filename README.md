@@ -7,98 +7,86 @@ copy of the transmitted reference, forming a 256-tap replica by overlap-save
 and delivering the residual at a constant delay. It is built as one flat hard
 macro, `pcc`, on IHP SG13G2 at 117.5 MHz, with eight single-port SRAMs.
 
-![Routed layout, run r13](runs/r13_final.png)
+![Routed layout of release 1.0, run r17](runs/r17_final.png)
 
-Routed layout of run r13 from its GDS: Metal1 to Metal5 and the TopMetal1
-supply stripes over the eight SRAMs (north row cross, coefficients and
-auto-spectrum; work banks below them at the west and east edges; reference
-and composite on the south edge; twiddles in the central band). Most routes
-between the north and south halves pass through the gap between the two
-work banks, since no route can cross an SRAM.
+Routed layout of release 1.0 (run r17) from its GDS: Metal1 to Metal5 and the
+TopMetal1 supply stripes over the eight SRAMs (north row cross, coefficients
+and auto-spectrum; work banks below them at the west and east edges;
+reference and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run to its end from a
-clean checkout in runs r09 (commit 8e2cf7d), r11 and r12. Run r09's script
-failed only because its floorplan check found no placement report, which
-make signoff did not yet build (fixed in 38bb1fa); runs r11 and r12 ended
-`SIGNOFF SCRIPT DONE`. Run r12's checkout was cloned at 2b5c525 and brought
-forward to 466a0aa before its clock-tree stage (the earlier stages have the
-same inputs at both commits) and to 61b0e1f, which changes only
-`signoff/pending`, before its sign-off script; it took 103 minutes on six
-threads. Run r13 brought the same checkout forward to commit 2a7cb8a, which
-adds a second ECO round: make ran only that round and the finish stage, and
-then, with `signoff/pending` of aef4118, the sign-off script alone, which
-ended `SIGNOFF SCRIPT DONE`. The figures below are run r13's unless marked
-r12 (stages that r13 did not rerun). In both, the `signoff` command's
-verdict was SIGNOFF OPEN: 25 checks passed, and slack, clocks, electrical
-and record are open, each with its row in `signoff/pending`. The later
-commits change scripts without changing what they do (the tree stage on r12's
-placement gives the same figures, and placement the same cell count) and the
-records.
+Release 1.0 is commit 8cef390. It is **not signed off**: the `signoff`
+command ends SIGNOFF OPEN, with slack, clocks, electrical and record open,
+and the project's clock insertion and skew check fails. Its layout comes from
+run r17, one `make signoff` from a clean checkout of commit 7af7cb4 at 8
+threads (104 minutes). Commit 8cef390 adds to 7af7cb4 only records, pending
+rows and the views that run r17 wrote, so no stage's inputs change, and
+`make signoff` at 8cef390 in the same checkout reran only the sign-off script
+(it then also compares the committed views). Every figure below is run r17's
+unless the row names another run.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r13 sign-off bench, 2a7cb8a |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r13 sign-off bench, 2a7cb8a |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r13 bench and gatesim, 2a7cb8a |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r17 sign-off bench, 7af7cb4 |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r17 sign-off bench, 7af7cb4 |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r17 bench and gatesim, 7af7cb4 |
 | Echo suppression after convergence (model) | at least 15 dB | 17.0 dB, 18.0 dB with drift | model tests, 761393b |
-| Cells | about 31,000 (estimate) | 37,882 logic cells, RF_ENTRIES = 8 | r12 synthesis, 466a0aa |
-| Setup at slow, routed | no negative slack | -0.542 ns, 49 endpoints, TNS -5.18 ns (r12: -1.323 ns) | r13 sign-off, 2a7cb8a |
-| Hold, routed | no negative slack | +0.008 ns (r12: -0.034 ns at fast) | r13 sign-off, 2a7cb8a |
-| Clock insertion delay, every corner | at most 2.7 ns | 2.794 ns at slow, 1.927 ns at typical, 1.424 ns at fast | r13 clock check, 2a7cb8a |
-| Clock skew, every corner | at most 0.6 ns | 0.741 ns at slow, 0.587 ns at typical, 0.487 ns at fast | r13 clock check, 2a7cb8a |
+| Cells | about 37,900 logic cells (planned, measured) | 37,882 logic cells, RF_ENTRIES = 8 | r17 sign-off, 7af7cb4 |
+| Setup at slow, routed | no negative slack | -0.477 ns, 34 endpoints, TNS -4.07 ns | r17 sign-off, 7af7cb4 |
+| Hold, routed | no negative slack | -0.051 ns at fast, 2 endpoints | r17 sign-off, 7af7cb4 |
+| Clock insertion delay, every corner | at most 2.7 ns | 3.228 ns at slow, 2.295 ns at typical, 1.756 ns at fast | r17 clock check, 7af7cb4 |
+| Clock skew, every corner | at most 0.6 ns | 0.985 ns at slow, 0.838 ns at typical, 0.750 ns at fast | r17 clock check, 7af7cb4 |
+| Clock-pin slew at typical | at most 150 ps | 764 ps on 20 of 5,000 pins | r17 sign-off, 7af7cb4 |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.727 ns at slow on 3 of 768 | r17 sign-off, 7af7cb4 |
 | Starting utilization | 54% | 54.01% | r12, 466a0aa |
-| Outline aspect ratio | 1.5:1 | 1.501:1 (1,996.80 × 1,330.56 µm) | r12, 466a0aa |
-| Routing | no overflow, no DRC marker | 0 global-route overflow (r12), 0 router violations, 0 antenna violations | r13, 2a7cb8a |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r13 sign-off coverage, 2a7cb8a |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r13 sign-off mutants, 2a7cb8a |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r13 scan check, 2a7cb8a |
-| Idle power against full load | at most 15% | 19.4% (5.91 mW against 30.46 mW of standard-cell power at typical) | r13 power check, 2a7cb8a |
-| Static IR drop | at most 3% per rail | within the limit (the command's ir check passes) | r13 sign-off, 2a7cb8a |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r13 sign-off, 2a7cb8a |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r13 sign-off, 2a7cb8a |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r17 sign-off, 7af7cb4 |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r17, 7af7cb4 |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r17 sign-off coverage, 7af7cb4 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r17 sign-off mutants, 7af7cb4 |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r17 scan check, 7af7cb4 |
+| Idle power against full load, at slow | at most 15% | 14.0% (3.61 mW against 25.88 mW of standard-cell power; 14.2% at typical) | r17 power check, 7af7cb4 |
+| Static IR drop | at most 3% per rail | 0.12% | r17 sign-off, 7af7cb4 |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r17 sign-off, 7af7cb4 |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r17 sign-off, 7af7cb4 |
 
-The logic is 22% over the plan's estimate of 31,000 cells. The register file
-does not change this: its schedule uses eight entries at fixed addresses, so
-RF_ENTRIES = 8 is the size nearest the estimate (run r01's record explains).
+The planned size is the measured one, about 37,900 logic cells at
+RF_ENTRIES = 8. The original estimate of 31,000 was 22% low, and the register
+file cannot move the size, because its schedule uses eight entries at fixed
+addresses (run r01's record explains).
 
-### Closed by run r13
+### Closed
 
-Structure, crossings (with the listed handshake, data and reset schemes),
-equivalence of the final netlist with the synthesized one and with the RTL,
-gate-level simulation of every run on both netlists, placement, macros, the
-supply grid's connectivity, antenna rules, parasitics, power, static IR drop,
-routing, LVS, DRC on the main deck, the corners, the constraints checks (sdc,
-constrained, exceptions), coverage and mutants, hold, and the project's scan
-shift, four-state reset and floorplan checks.
+Idle power at the slow corner, which the rebuilt clock tree brought from
+19.0% to 14.0% (runs r15 and r17). Structure, crossings (with the listed
+handshake, data and reset schemes), equivalence of the final netlist with the
+synthesized one and with the RTL, gate-level simulation of every run on both
+netlists, placement, macros, the supply grid's connectivity, antenna rules,
+parasitics, power, static IR drop, routing, LVS, DRC on the main deck, the
+corners, the constraints checks (sdc, constrained, exceptions), coverage and
+mutants, the outline goal, the committed views against the rebuilt ones, and
+the project's scan shift, four-state reset, idle power and floorplan checks.
+The SRAM pins are within their slew and capacitance limits.
 
 ### Open
 
-- Setup at slow misses by 0.542 ns on 49 endpoints. The worst paths end on
-  the enables of the gate copies (run r10), which take the free-running clock
-  about 1.5 ns before the registers that launch their enables, through long
-  enable nets (run r13). Before the second ECO round the worst paths lost 1.5
-  to 2.2 ns in weak buffers or gates driving nets that detour round a work
-  bank: routes cannot cross an SRAM (its obstructions cover Metal1 to Metal4),
-  and one ECO round estimates the nets it reroutes from their placement
-  (runs r09 to r12).
-- Electrical limits: one SRAM data pin over its slew limit at slow (0.612
-  against 0.595 ns) and 7 pins over their capacitance limits (up to 321 fF
-  against 300, and an SRAM output at 71.6 against 64 fF).
-- The clock tree misses insertion (2.79 ns) and skew (0.74 ns) at slow; typical
-  and fast pass. Clock-pin slew reaches 492 ps at typical on 23 pins, and 4 of
-  768 port registers lie 0.502 ns from the mean arrival (limit 0.5). The
-  latest and slowest sinks are the `u_mem_auto` interface registers, whose
-  gate takes its clock over a long wire from a padding buffer (runs r11 to
-  r13).
-- Idle standard-cell power is 19.4% of full load. Nearly all of it is the
-  free-running part of the clock tree: buf_16 tree and padding buffers ahead
-  of the gates. The gate copies that shortened the tree (run r10) doubled the
-  gates on the free-running tree and raised the ratio from 16.8% (run r09).
+- Setup at slow misses by 0.477 ns on 34 endpoints, all in the spectral
+  unit's datapath and the rotator's phase, behind registers that drive long
+  nets. Hold at fast misses by 0.051 ns on two SRAM write-data registers.
+  Each ECO round sizes its repairs on estimated wires, and the next
+  extraction finds nets rerouted round an SRAM (run r17).
+- The clock tree misses insertion and skew at every corner (3.23 ns and
+  0.99 ns at slow). The tree stage placed every register within 2.31 to
+  2.49 ns at slow, extraction adds about 0.25 ns, and the latest registers
+  sit on leaf nets that join SRAM wrapper registers on both sides of a work
+  bank and detour round its end. The same leaves give 764 ps of clock-pin
+  slew at typical on 20 pins and 0.727 ns of port-register skew (runs r17,
+  r18).
+- Electrical limits: 3 fanout buffers from the second ECO round are over
+  their capacitance limit (up to 326 fF against 300).
 - `runs/signoff.csv` is written only by a whole run that passes.
 
 Checks left out or not run:
@@ -127,8 +115,11 @@ Known limits of the verification:
   which the shift mode's timing covers.
 - The lock check runs only where the specification's locked limits are
   present beside the checkout; in a bare clone it reads N/A.
-- The flow's own timing figures after the ECO rest on placement estimates for
-  the rerouted nets and read up to 2 ns better than the sign-off (run r11).
+- The ECO's timing of the routed database matches sign-off within 2 ps on
+  the worst 100 paths (run r14), but its figures after repair rest on
+  estimates for the nets it reroutes.
+- The power figures come from zero-delay simulation, so glitch power is left
+  out.
 
 ## Using the repository
 
@@ -157,9 +148,7 @@ project's own checks on the final netlist and database (scan shift, four-state
 reset, clock insertion and skew at every corner, idle against full-load
 power, floorplan). Its summary is `build/signoff-summary.txt`. This is a
 single flat level, so flat timing is the level's own. From a clean checkout
-it took 84 minutes on eight threads (run r09) and 103 minutes on six (run
-r12), before the second ECO round was added; that round and its finish took
-29 minutes more in run r13.
+it took 104 minutes on eight threads in run r17, views included.
 
 The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `grt` (global routing and repair), `route` (detailed routing and antenna
@@ -172,9 +161,16 @@ Every stage runs at 8 threads, fixed in the Makefile, because the placer and
 the router repeat their results exactly only at one thread count. Runs r11 to
 r13 used 6.
 
+`make views` writes the views for the chip into `build/views/` from the final
+database: GDS, abstract LEF, Liberty models at slow, typical and fast,
+netlists with and without physical cells, SPEF at each corner and port SDC
+for each mode. `make signoff` builds them before its signoff run, which holds
+the LEF and Liberty committed under `views/` to the rebuilt ones. The
+Carambola-PCC integration guide tells the chip team how to use them.
+
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration guide, design review |
 | `model/` | bit-exact Python model, case generator, model tests |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
@@ -184,3 +180,4 @@ r13 used 6.
 | `scripts/` | floorplan, clock-tree and sign-off scripts, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table and run records |
+| `views/` | abstract LEF and Liberty models of the released layout, written by `make views` |
