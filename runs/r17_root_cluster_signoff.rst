@@ -75,3 +75,34 @@ Not run or not checked
 
 The committed views did not exist yet, so ``rebuilt`` could not compare
 them. The DRC extra deck and density rules are not run, as in every run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8cef390, which adds to 7af7cb4 the records, the pending
+rows and the abstract LEF and Liberty models that run r17 wrote. In the same
+checkout, ``make signoff`` at 8cef390 found every stage up to date, built the
+views again from the same database (unchanged) and reran the sign-off
+script. The command then compared the committed views with the rebuilt ones
+and passed ``rebuilt``, so its verdict was SIGNOFF OPEN with 26 checks passed
+and slack, clocks, electrical and record open, every figure as above.
+
+The views were read once as a new user would, in a fresh OpenROAD session:
+the kit's technology and cell LEF, ``pcc.lef``, the slow cell Liberty and
+``pcc_slow.lib``, with a top that puts flip-flops on ``ref_valid``,
+``res_valid``, ``cfg_req`` and ``cfg_ack`` and both clocks on ports. It
+loaded and linked without a warning. With propagated clocks and no chip
+tree, the reports read:
+
+=============================  ======  ===========  ==========
+Path                           Clock   Setup (ns)   Hold (ns)
+=============================  ======  ===========  ==========
+flip-flop to ref_valid         clk     +8.72        -1.31
+res_valid to flip-flop         clk     +4.40        +3.76
+flip-flop to cfg_req           cfg     +19.84       not read
+cfg_ack to flip-flop           cfg     +18.14       not read
+=============================  ======  ===========  ==========
+
+The hold miss into the block is the block's own clock insertion (2.6 ns at
+slow), which the chip's tree must match. The test top and its script are not
+kept in the repository.
