@@ -137,13 +137,14 @@ $(BUILD_DIR)/stitch.inputs.sha: FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stitch.inputs.sha
 
 # Clock tree, routing and final views
-.PHONY: stitch cts grt route eco eco2 finish
+.PHONY: stitch cts grt route eco eco2 eco3 finish
 
 cts: $(BUILD_DIR)/5_1_cts.odb
 grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 eco2: $(BUILD_DIR)/eco2/5_4_eco.odb
+eco3: $(BUILD_DIR)/eco3/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/5_place.odb FORCE
@@ -161,8 +162,11 @@ $(BUILD_DIR)/eco.inputs.sha: $(BUILD_DIR)/5_3_route.odb FORCE
 $(BUILD_DIR)/eco2.inputs.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_4_eco.odb,$(THREADS))
 
-$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/eco2/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(BUILD_DIR)/eco2/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
+$(BUILD_DIR)/eco3.inputs.sha: $(BUILD_DIR)/eco2/5_4_eco.odb FORCE
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco2/5_4_eco.odb,$(THREADS))
+
+$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(BUILD_DIR)/eco3/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/cts.inputs.sha
 	@mkdir -p $(LOGS)
@@ -194,6 +198,16 @@ $(BUILD_DIR)/eco2/5_4_eco.odb: $(BUILD_DIR)/eco2.inputs.sha
 	BUILD_DIR=$(BUILD_DIR)/eco2 $(OPENROAD) -log $(LOGS)/5_5_extract.log flow/extract.tcl > $(LOGS)/5_5_extract.out 2>&1 || { tail -20 $(LOGS)/5_5_extract.out; exit 1; }
 	BUILD_DIR=$(BUILD_DIR)/eco2 $(OPENROAD) -log $(LOGS)/5_5_eco.log flow/eco.tcl > $(LOGS)/5_5_eco.out 2>&1 || { tail -20 $(LOGS)/5_5_eco.out; exit 1; }
 	@grep '^eco:' $(LOGS)/5_5_eco.log
+
+# Third ECO round, in build/pcc/eco3
+# Each round repairs nets whose new routes it can only estimate, and the next extraction finds some of them
+# detoured round an SRAM (run r17's first round: -1.59 ns before, -1.87 ns after on the extracted layout).
+$(BUILD_DIR)/eco3/5_4_eco.odb: $(BUILD_DIR)/eco3.inputs.sha
+	@mkdir -p $(LOGS) $(BUILD_DIR)/eco3/reports
+	cp $(BUILD_DIR)/eco2/5_4_eco.odb $(BUILD_DIR)/eco3/5_3_route.odb
+	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_extract.log flow/extract.tcl > $(LOGS)/5_6_extract.out 2>&1 || { tail -20 $(LOGS)/5_6_extract.out; exit 1; }
+	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_eco.log flow/eco.tcl > $(LOGS)/5_6_eco.out 2>&1 || { tail -20 $(LOGS)/5_6_eco.out; exit 1; }
+	@grep '^eco:' $(LOGS)/5_6_eco.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)

@@ -18,7 +18,10 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer Metal4
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Leave out buf_1 as well
+# Repair sizes its buffers on estimated wires, and a net rerouted round an SRAM then loads them far more: in
+# run r17 a buf_1 that the first round's fanout repair put in drove 0.36 pF at 2.3 ns of slew.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 proc report_slack {stage} {
