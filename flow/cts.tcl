@@ -301,6 +301,74 @@ set clock_nets [list $clock_net [[$block findBTerm cfg_clk] getNet] [dict get $s
 foreach {inst output} [gate_outputs] {
   lappend clock_nets $output
 }
+
+# Split each clock net at the work-bank row
+# No wire can cross an SRAM, and the work banks fill the row across the die but for the north street between
+# them. A net with sinks on both sides of the row would detour round a bank's end: in run r18 a branch of the
+# always-on tree ran from south of work bank B to a leaf north of it and back, and its registers arrived 0.6 ns
+# late. The sinks on the far side of the row from the net's driver get a buf_16 in the street, at the row's
+# edge on their side, and a tree of their own from there.
+set row_top 0
+set row_bottom 0
+set street_x 0
+set row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yMin] && [$box yMax] < [[$block getCoreArea] yMax]} {
+      dict lappend row [$box yMin] $inst
+    }
+  }
+}
+dict for {bottom banks} $row {
+  if {[llength $banks] == 2} {
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks] west east
+    set row_bottom [[$west getBBox] yMin]
+    set row_top [[$west getBBox] yMax]
+    set street_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  }
+}
+if {$street_x == 0} {
+  error "cts: found no row of two work banks"
+}
+set sides 0
+foreach net [lrange $clock_nets 2 end] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {($driver_y < $row_bottom && $y > $row_top) || ($driver_y >= $row_bottom && $y < $row_bottom)} {
+      lappend far [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength [$net getITerms]] - 1} {
+    continue
+  }
+  set edge [expr {$driver_y < $row_bottom ? $row_top + 15 * $dbu : $row_bottom - 15 * $dbu}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] rowbuf_$sides]
+  set branch [odb::dbNet_create $block rowclk_$sides]
+  $branch setSigType CLOCK
+  foreach pin $far {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation $street_x $edge
+  $buffer setPlacementStatus PLACED
+  lappend clock_nets $branch
+  incr sides
+}
+puts "cts: split $sides clock nets at the work-bank row"
+
 set names {}
 foreach net $clock_nets {
   lappend names [$net getName]
