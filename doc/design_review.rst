@@ -232,9 +232,9 @@ covered by a run that shows it fixed, or by a record of why it stands.
        the unit and SRAM gates and the copies, an always-on net for the rest,
        one tree per clock net, and branches balanced by chains of small
        buffers at their loads.
-     - Runs r15 and r17: idle power 14.0% at slow, clock-pin slew and
-       insertion still open on leaf nets that straddle a work bank (run r19
-       splits every clock net at the work-bank row).
+     - Runs r15, r17 and r19: idle power 13.0% at slow, the command's clock
+       checks pass once every clock net is split at the work-bank row (run
+       r19), and the insertion delay at slow stays open (3.045 ns).
    * - I2
      - Enables of the root-level gates are launched by registers that the
        tree clocks later than the gates, over nets that reach the centre.
@@ -244,8 +244,8 @@ covered by a run that shows it fixed, or by a record of why it stands.
        enables gain the time. The RTL change that registers each enable beside
        its gate was not made, because no enable path misses after routing.
      - Run r15 (mbist_en to a synthesis gate's enable, -0.40 ns with chains
-       below the gates only, -0.07 ns with chains above them); run r17, in
-       which none of the 34 setup misses ends on a gate's enable.
+       below the gates only, -0.07 ns with chains above them); runs r17 and
+       r19, in which no setup miss ends on a gate's enable.
    * - I3
      - The idle-power check measured at typical, while the specification
        states its targets at slow.
@@ -285,7 +285,8 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - low
      - The Makefile fixes 8 threads for every stage. The README's figures come
        from one make signoff of a clean checkout at one commit.
-     - Run r17, one make signoff of a clean checkout of commit 7af7cb4.
+     - Runs r17 and r19, each one make signoff of a clean checkout at one
+       commit.
    * - I8
      - The specification's register-file section still described a load
        queue, and the planned size was the original estimate.

@@ -27,6 +27,7 @@ r15  global rt.  -0.474    -42.3     -0.029     0         not run   n/a         
 r16  placement   -0.129    -2.19     n/a        76        not run   n/a         r16_sram_interface_and_floorplan.rst
 r17  sign-off    -0.477    -4.07     -0.051     0         0         839,303     r17_root_cluster_signoff.rst
 r18  sign-off    -1.844    -18.9     -0.215     0         0         838,438     r18_sram_interface_signoff.rst
+r19  sign-off    -0.037    -0.044    +0.021     0         0         839,677     r19_work_bank_row_split.rst
 ===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -42,5 +43,5 @@ Run r14 re-times r13's final database with the ECO's own set-up after its
 correction, and its figures equal r13's sign-off figures. Run r15's are the
 flow's at global route after repair with the rebuilt clock tree, and run r16's
 the flow's at placement with the SRAM wrapper registers packed at their pins
-(its overflow is the placement report's global route). Runs r17 and r18 are
+(its overflow is the placement report's global route). Runs r17 to r19 are
 sign-off figures like r09's, each from one make signoff of a clean checkout.

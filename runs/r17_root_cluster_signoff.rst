@@ -76,10 +76,10 @@ Not run or not checked
 The committed views did not exist yet, so ``rebuilt`` could not compare
 them. The DRC extra deck and density rules are not run, as in every run.
 
-Release 1.0
------------
+First release candidate
+-----------------------
 
-Release 1.0 is commit 8cef390, which adds to 7af7cb4 the records, the pending
+Commit 8cef390 was named release 1.0 until run r19 gave a better layout. It adds to 7af7cb4 the records, the pending
 rows and the abstract LEF and Liberty models that run r17 wrote. In the same
 checkout, ``make signoff`` at 8cef390 found every stage up to date, built the
 views again from the same database (unchanged) and reran the sign-off
