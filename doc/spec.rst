@@ -447,6 +447,11 @@ gate, which stands at the center of its registers and drives their tree. No
 gate stands behind another gate in the root cluster, and the only gates behind
 a gate are the synthesis gates, each one level below a copy.
 
+No clock wire may cross the work-bank row, since no route can cross an SRAM.
+A clock net with sinks on both sides of the row gets a buf_16 in the north
+street, at the row's edge on the far side from its driver, which drives the
+far side's tree.
+
 Branches are balanced by delay buffers. Working down from the root, a branch
 whose registers would all arrive at least 0.1 ns before the latest register
 gets buffers between its driver and its loads, as high in the tree as its
