@@ -64,3 +64,36 @@ The two SRAM pins over their limits are ``u_mem_cross`` ``A_DIN[51]`` at
 The run's own ``rebuilt`` check failed, because the committed views were
 still those of run r17. Release 1.0 commits this run's views, and the rerun
 at that commit is recorded below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 19909f1, which adds to 213d0bc the documents, records,
+pending rows and the abstract LEF and Liberty models that run r19 wrote, and
+changes no stage's inputs. In the same checkout, ``make signoff`` at 19909f1
+found every stage up to date and reran the sign-off script. The command
+compared the committed views with the rebuilt ones and passed ``rebuilt``,
+and with the pending rows of run r19 its verdict was SIGNOFF OPEN with 27
+checks passed and slack, electrical and record open::
+
+    signoff: SIGNOFF OPEN pcc (not signed off): 27 passed; open: slack, electrical, record; not applicable: lock, frozen, levels, faults (exit 0)
+
+The views were read once as a new user would, in a fresh OpenROAD session:
+the kit's technology and cell LEF, ``pcc.lef``, the slow cell Liberty and
+``pcc_slow.lib``, with a top that puts flip-flops on ``ref_valid``,
+``res_valid``, ``cfg_req`` and ``cfg_ack`` and both clocks on ports. It
+loaded and linked without a warning. With propagated clocks and no chip
+tree, the reports read:
+
+=============================  ======  ===========  ==========
+Path                           Clock   Setup (ns)   Hold (ns)
+=============================  ======  ===========  ==========
+flip-flop to ref_valid         clk     +9.00        -1.47
+res_valid to flip-flop         clk     +4.16        +4.01
+flip-flop to cfg_req           cfg     +19.83       not read
+cfg_ack to flip-flop           cfg     +18.18       not read
+=============================  ======  ===========  ==========
+
+The hold miss into the block is the block's own clock insertion (2.9 ns at
+slow), which the chip's tree must match. The test top and its script are not
+kept in the repository.
