@@ -1,7 +1,8 @@
 Run r18: sign-off with the SRAM wrapper registers at their pins
 ===============================================================
 
-Run r18 is one ``make signoff`` from a clean checkout of commit 8872427, at 8
+Run r18 is one ``make signoff`` from a clean checkout of commit 8872427 (on a
+side branch, not on main), at 8
 threads and beside run r17, 130 minutes in all. Commit 8872427 is commit
 7af7cb4 (run r17) plus the step of run r16 that packs each SRAM wrapper's
 registers in front of the macro's pins ahead of global placement. The
@@ -42,4 +43,5 @@ The step is therefore not adopted. The finding that leaves remains: the
 tree must be built per side of the work-bank row, with each net's far side
 fed through the north street. A trial of that split is recorded in run r19.
 
-The idle-power check was still running when the record was written.
+The idle-power check was still running when the record was written, and its
+result was not read.

@@ -78,6 +78,10 @@ checks passed and slack, electrical and record open::
 
     signoff: SIGNOFF OPEN pcc (not signed off): 27 passed; open: slack, electrical, record; not applicable: lock, frozen, levels, faults (exit 0)
 
+The project's scan shift, four-state reset, idle power (13.0% at slow) and
+floorplan checks passed, the clock check stayed open on its pending row, and
+the script ended ``SIGNOFF SCRIPT DONE``.
+
 The views were read once as a new user would, in a fresh OpenROAD session:
 the kit's technology and cell LEF, ``pcc.lef``, the slow cell Liberty and
 ``pcc_slow.lib``, with a top that puts flip-flops on ``ref_valid``,
