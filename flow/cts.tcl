@@ -203,6 +203,25 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect [dict get $split_nets $target]
 }
 
+# Drive the trunk
+# One buf_16 halfway up the trunk from the clk port drives the two root buffers, so that the trunk has one
+# repeater where the builder put two buf_16 in series beside the root (run r19).
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk [odb::dbInst_create $block $buffer_master clk_trunk_buf]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $clock_net
+[$trunk findITerm X] connect $trunk_net
+foreach name {clk_root clk_free} {
+  set iterm [[$block findInst ${name}_buf] findITerm A]
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+$trunk setLocation [expr {($port_x + $centre_x) / 2}] [expr {($port_y + $centre_y - int(20 * $dbu)) / 2}]
+$trunk setPlacementStatus PLACED
+
 # Move the other gates to their sinks
 # Synthesis gates and gates behind gates stand at the centre of their registers, deepest first, so that their
 # enable nets stay short and their parents see the moved places.
@@ -291,7 +310,8 @@ detailed_placement
 puts "cts: drove the root cluster through [llength $group_buffers] group buffers"
 
 # Build a tree on each clock net
-# Every clock net, the free-running ones from the ports and the output of every gate, gets a tree of its own,
+# Every clock net, the free-running ones from the cfg_clk port and the root and the output of every gate, gets
+# a tree of its own (the clk port's net is the trunk, which this script drives),
 # and the builder balances none of them against another: its balancing pads the free-running part ahead of
 # the gates, which runs in idle. The branches are balanced below the gates afterwards. IHP's Liberty limits
 # every net to a fanout of 8, clock nets too, so leaf clusters take at most 8 sinks and the trunk is
@@ -307,7 +327,9 @@ foreach {inst output} [gate_outputs] {
 # them. A net with sinks on both sides of the row would detour round a bank's end: in run r18 a branch of the
 # always-on tree ran from south of work bank B to a leaf north of it and back, and its registers arrived 0.6 ns
 # late. The sinks on the far side of the row from the net's driver get a buf_16 in the street, at the row's
-# edge on their side, and a tree of their own from there.
+# edge on their side, and a tree of their own from there. The always-on net's far side is fed from the root
+# buffer itself and not from a leaf of the always-on tree, which had its synthesis gates north of the row
+# wait 0.6 ns longer than the root cluster's gates in run r19.
 set row_top 0
 set row_bottom 0
 set street_x 0
@@ -360,7 +382,11 @@ foreach net [lrange $clock_nets 2 end] {
     $iterm disconnect
     $iterm connect $branch
   }
-  [$buffer findITerm A] connect $net
+  if {$net eq [dict get $split_nets clk_free]} {
+    [$buffer findITerm A] connect [dict get $split_nets clk_root]
+  } else {
+    [$buffer findITerm A] connect $net
+  }
   [$buffer findITerm X] connect $branch
   $buffer setLocation $street_x $edge
   $buffer setPlacementStatus PLACED
@@ -370,12 +396,26 @@ foreach net [lrange $clock_nets 2 end] {
 puts "cts: split $sides clock nets at the work-bank row"
 
 set names {}
-foreach net $clock_nets {
+foreach net [lrange $clock_nets 1 end] {
   lappend names [$net getName]
+}
+# Hold the placed clock buffers while the builder grows its trees
+# The builder moves the buffer that drives a net it is given to the middle of that net's sinks: in run r19 it
+# took the row buffers out of the street, up to 650 um, and the far side's registers arrived 0.4 ns late. The
+# buffers placed by this script are fixed while it runs, and legalized with the rest afterwards.
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(rowbuf_\d+|clk_\w+_buf)$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
 }
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -clk_nets $names
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -522,10 +562,34 @@ foreach output [tree_outputs {^(clkbuf|gatebuf|splitbuf)_}] {
     lappend splits [$net getName] $far
   }
 }
+# A group's buffer is fed from the top of its tree, the net that the gate's buffer, a row buffer or the root
+# drives, and not from the leaf that the builder strung it on: in run r19 such leaves stood up to 700 um
+# from their registers, at the end of six buffer levels. Below a gate without a buffer of its own, the top
+# is the net of the builder's first buffer, since the gate is too weak to drive the group's wire.
+proc tree_top {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|splitbuf)_} [[$driver getInst] getName]]} {
+      return $net
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    set parent [$above getFirstOutput]
+    if {$parent eq "NULL" || [string match sg13g2_*lgcp* [[[$parent getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net $above
+  }
+}
 set spread 0
 foreach {name far} $splits {
+  set top [tree_top [$block findNet $name]]
   foreach group [sink_groups $far] {
     buffer_group $name $group spreadbuf_$spread
+    lassign [lindex $group 0] x y sink_inst pin
+    set input [[[[$sink_inst findITerm $pin] getNet] getFirstOutput] getInst]
+    set iterm [$input findITerm A]
+    $iterm disconnect
+    $iterm connect $top
     incr spread
   }
 }

@@ -77,16 +77,18 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance and fanout, then hold and setup
-# Fill comes out first, so that new buffers find room beside their loads.
+# Fill comes out first, so that new buffers find room beside their loads. Slew and capacitance keep a margin
+# of 10%, and setup one of 0.03 ns, because the repairs are sized on estimated wires: in run r19 the last
+# round left two SRAM pins over their limits by a hair and three paths 0.037 ns short once extracted.
 remove_fillers
 global_route -start_incremental
 drive_long_nets eco $build/reports/5_4_long_nets.rpt
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.02 -verbose
-repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 200 -verbose
 # Setup repair can take out buffers that repair_design put in, so slew, capacitance and fanout are repaired
 # again last.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize with every unchanged cell locked
 # Only new and resized cells move, so that the routes of the rest stay valid.

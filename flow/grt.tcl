@@ -50,7 +50,9 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair slew, capacitance and fanout
-repair_design
+# With a margin of 10% on slew and capacitance, so that the SRAM pins keep their limits once the routes are
+# extracted: in run r19 two ended over them by 0.1 ps of slew and 0.56 fF.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -67,7 +69,7 @@ set after_hold [llength [$block getInsts]]
 puts "grt: setup repair added [expr {$after_setup - $before}] cells, hold repair [expr {$after_hold - $after_setup}]"
 # Setup repair takes out buffers that repair_design had put in (21 in run r09), which left fanout, slew
 # and capacitance misses behind; slew, capacitance and fanout are repaired again last.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
