@@ -137,7 +137,7 @@ $(BUILD_DIR)/stitch.inputs.sha: FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stitch.inputs.sha
 
 # Clock tree, routing and final views
-.PHONY: stitch cts grt route eco eco2 eco3 finish
+.PHONY: stitch cts grt route eco eco2 eco3 eco4 finish
 
 cts: $(BUILD_DIR)/5_1_cts.odb
 grt: $(BUILD_DIR)/5_2_grt.odb
@@ -145,6 +145,7 @@ route: $(BUILD_DIR)/5_3_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 eco2: $(BUILD_DIR)/eco2/5_4_eco.odb
 eco3: $(BUILD_DIR)/eco3/5_4_eco.odb
+eco4: $(BUILD_DIR)/eco4/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/5_place.odb FORCE
@@ -165,8 +166,11 @@ $(BUILD_DIR)/eco2.inputs.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
 $(BUILD_DIR)/eco3.inputs.sha: $(BUILD_DIR)/eco2/5_4_eco.odb FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco2/5_4_eco.odb,$(THREADS))
 
-$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(BUILD_DIR)/eco3/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
+$(BUILD_DIR)/eco4.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco3/5_4_eco.odb,$(THREADS))
+
+$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/eco4/5_4_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(BUILD_DIR)/eco4/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/cts.inputs.sha
 	@mkdir -p $(LOGS)
@@ -208,6 +212,16 @@ $(BUILD_DIR)/eco3/5_4_eco.odb: $(BUILD_DIR)/eco3.inputs.sha
 	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_extract.log flow/extract.tcl > $(LOGS)/5_6_extract.out 2>&1 || { tail -20 $(LOGS)/5_6_extract.out; exit 1; }
 	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_eco.log flow/eco.tcl > $(LOGS)/5_6_eco.out 2>&1 || { tail -20 $(LOGS)/5_6_eco.out; exit 1; }
 	@grep '^eco:' $(LOGS)/5_6_eco.log
+
+# Fourth ECO round, in build/pcc/eco4
+# In run r20 the rounds read -1.822, -0.302 and -0.459 ns on the extracted layout: a round that finds nothing
+# to repair keeps its database as it is.
+$(BUILD_DIR)/eco4/5_4_eco.odb: $(BUILD_DIR)/eco4.inputs.sha
+	@mkdir -p $(LOGS) $(BUILD_DIR)/eco4/reports
+	cp $(BUILD_DIR)/eco3/5_4_eco.odb $(BUILD_DIR)/eco4/5_3_route.odb
+	BUILD_DIR=$(BUILD_DIR)/eco4 $(OPENROAD) -log $(LOGS)/5_7_extract.log flow/extract.tcl > $(LOGS)/5_7_extract.out 2>&1 || { tail -20 $(LOGS)/5_7_extract.out; exit 1; }
+	BUILD_DIR=$(BUILD_DIR)/eco4 $(OPENROAD) -log $(LOGS)/5_7_eco.log flow/eco.tcl > $(LOGS)/5_7_eco.out 2>&1 || { tail -20 $(LOGS)/5_7_eco.out; exit 1; }
+	@grep '^eco:' $(LOGS)/5_7_eco.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)

@@ -427,8 +427,8 @@ leaves Metal5 to the signals there. TopMetal2 is left to the chip.
 Clock tree
 ----------
 
-The clk pin enters through the south street, and a trunk of two buf_16
-stages carries the clock to the root at the center of the die. There the
+The clk pin enters through the south street, and a trunk with one buf_16
+halfway up carries the clock to the root at the center of the die. There the
 clock splits into two free-running nets, each driven by a buf_16:
 
 - The root cluster holds the unit and SRAM gates of the RTL (the u_cg_*
@@ -450,7 +450,15 @@ a gate are the synthesis gates, each one level below a copy.
 No clock wire may cross the work-bank row, since no route can cross an SRAM.
 A clock net with sinks on both sides of the row gets a buf_16 in the north
 street, at the row's edge on the far side from its driver, which drives the
-far side's tree.
+far side's tree. The always-on tree's far side is fed from the root buffer
+of the root cluster, so that the synthesis gates north of the row see the
+clock as early as the root cluster does. The trunk, the root buffers and the
+street buffers stand where this plan puts them while the tree builder grows
+the trees below them.
+
+The builder grows one tree for each clock net below the root. Where it leaves
+registers more than 75 µm from their leaf buffer, they get a buffer of their
+own at their center, fed from the top of their gate's tree.
 
 Branches are balanced by delay buffers. Working down from the root, a branch
 whose registers would all arrive at least 0.1 ns before the latest register
@@ -467,18 +475,21 @@ cluster's groups and at the leaves that are split for fanout or spread.
 The budget at the slow corner is an insertion delay of at most 2.7 ns and a
 skew of at most 0.6 ns to every flip-flop and SRAM clock pin.
 
-==========================================  ===============  ================
-Segment                                     Delay at slow    Stops in idle
-==========================================  ===============  ================
-Trunk, clk pin to the root buffers          0.55 ns          no
-Root cluster, three buffers to the gates    0.45 ns          no
-Gate                                        0.30 ns          yes
-Tree and balancing buffers to a register    1.20 ns          yes
-Total to the latest register                2.50 ns          margin 0.20 ns
-==========================================  ===============  ================
+==============================================  ===============  ================
+Segment                                         Delay at slow    Stops in idle
+==============================================  ===============  ================
+Trunk, clk pin through the root buffer          0.45 ns          no
+Root cluster, two buffers to the gates          0.25 ns          no
+Unit gate or its copy, with its buffer          0.35 ns          yes
+Synthesis gate behind a copy, with its buffer   0.40 ns          yes
+Tree and balancing buffers to a register        0.85 ns          yes
+Total to the latest register                    2.30 ns          margin 0.40 ns
+==============================================  ===============  ================
 
-The tree is built to a skew of 0.3 ns, with 0.2 ns of it the SRAMs' lead, so
-that routing and the ECO keep 0.3 ns for the final skew. Clock pins see at
+The margin is for routing and extraction, which added about 0.3 ns to the
+tree stage's estimate in run r19. The tree is built to a skew of 0.3 ns,
+with 0.2 ns of it the SRAMs' lead, so that routing and the ECO keep 0.3 ns
+for the final skew. Clock pins see at
 most 150 ps of slew at the typical corner, and port registers arrive within
 0.5 ns of the mean register arrival.
 

@@ -80,12 +80,19 @@ foreach net [$block getNets] {
 # Fill comes out first, so that new buffers find room beside their loads. Slew and capacitance keep a margin
 # of 10%, and setup one of 0.03 ns, because the repairs are sized on estimated wires: in run r19 the last
 # round left two SRAM pins over their limits by a hair and three paths 0.037 ns short once extracted.
+# The slew bound for long nets is 1.0 ns here: in run r20 a clock gate's enable net detoured 950 um round
+# work bank B at 1.3 ns of slew, and setup repair left its path 0.23 ns short.
 remove_fillers
 global_route -start_incremental
-drive_long_nets eco $build/reports/5_4_long_nets.rpt
+drive_long_nets eco $build/reports/5_4_long_nets.rpt 1.0
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.02 -verbose
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_iterations 200 -verbose
+# Pins are not swapped, and the global routes of the changed nets are brought up to date before the last
+# repair: in run r20 the third round's last repair_design stopped on a net whose global route no longer
+# reached its pins after setup repair (RSZ-0074).
+repair_timing -setup -setup_margin 0.03 -skip_pin_swap -repair_tns 100 -max_iterations 200 -verbose
+global_route -end_incremental
+global_route -start_incremental
 # Setup repair can take out buffers that repair_design put in, so slew, capacitance and fanout are repaired
 # again last.
 repair_design -slew_margin 10 -cap_margin 10

@@ -67,13 +67,14 @@ proc remove_rebuffer_chains {stage} {
 # Routes cannot cross an SRAM, whose obstructions cover Metal1 to Metal4, so a net between a work bank's two
 # sides detours round its end, up to 1.2 mm in run r09. repair_design buffers such a net along a straight
 # line that the route does not take, and its slew stayed at up to 5 ns at slow. Each net whose slew on the
-# current parasitics exceeds 1.5 ns, or that breaks its capacitance limit, gets a strong buffer beside its
-# driver, which then drives the whole route. The slew bound is tighter than the Liberty limit (2.5 ns at
-# slow), because in run r11 nets under that limit still cost failing paths 1.5 to 2 ns each. Clock nets are
-# left to the tree.
-proc drive_long_nets {stage report} {
+# current parasitics exceeds the bound (1.5 ns unless the stage names another), or that breaks its
+# capacitance limit, gets a strong buffer beside its driver, which then drives the whole route. The slew bound
+# is tighter than the Liberty limit (2.5 ns at slow), because in run r11 nets under that limit still cost
+# failing paths 1.5 to 2 ns each. The bound stays set for the repairs that follow. Clock nets are left to the
+# tree.
+proc drive_long_nets {stage report {limit 1.5}} {
   set block [ord::get_db_block]
-  set_max_transition 1.5 [current_design]
+  set_max_transition $limit [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
   set handle [open $report]
   set text [read $handle]
