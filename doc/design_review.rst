@@ -295,3 +295,28 @@ covered by a run that shows it fixed, or by a record of why it stands.
        planned size is the measured one (about 37,900 logic cells).
      - The specification's sections Operand register file and Sizes and
        margins.
+   * - I9
+     - After run r19 the latest registers sat behind detours that the tree
+       itself made: the builder moved the buffers that the script had placed
+       (the street buffers up to 650 um, the always-on root buffer), the
+       always-on tree's far side hung on one of its own leaves, the trunk had
+       two buf_16 in series beside the root, and registers far from their leaf
+       were fed from that leaf, up to 700 um away. The tree stage balanced to
+       2.76 ns at slow, and extraction ended at 3.045 ns.
+     - high
+     - The script's buffers are fixed while the builder runs, the trunk has
+       one repeater halfway up, the always-on far side is fed from the root
+       buffer, and far register groups from the top of their gate's tree.
+     - Run r20: the tree stage balances to 2.31 ns, and the routed layout
+       (before the ECO) reads 2.490 ns of insertion and 0.394 ns of skew at
+       slow with extracted wires.
+   * - I10
+     - The always-on far side now reaches the synthesis gates north of the
+       work-bank row 0.6 ns earlier, and an enable that enters at the test
+       port and detours round work bank B to such a gate is 0.46 ns short
+       after routing. The third ECO round of run r20 stopped on RSZ-0074.
+     - medium
+     - The ECO bounds long nets at 1.0 ns of slew, swaps no pins, refreshes
+       the global routes before its last repair, and runs a fourth round
+       that keeps its database when nothing fails.
+     - Run r21.
