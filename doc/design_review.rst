@@ -319,4 +319,19 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - The ECO bounds long nets at 1.0 ns of slew, swaps no pins, refreshes
        the global routes before its last repair, and runs a fourth round
        that keeps its database when nothing fails.
-     - Run r21.
+     - Run r21: the enable path passes, no pin breaks a slew, capacitance or
+       fanout limit at any corner, and all four rounds completed.
+   * - I11
+     - After run r21's four ECO rounds, 32 u_spectral.cross_term_i and
+       u_spectral.replica registers miss setup at slow by up to 0.404 ns.
+       Their multiply and carry paths take 8.0 ns (7.6 ns in run r19), and
+       the tree clocks their capture registers 0.3 ns before their launch
+       registers, which sit under another gate's branch. Setup repair on the
+       extracted layout only resizes them.
+     - high
+     - Not fixed. A trial that clocked the capture registers later (chains
+       of buf_2 in front of their clock pins, up to 2.65 ns of insertion)
+       mended the replica registers and left cross_term_i at -0.172 ns; the
+       rest would take the insertion delay past 2.7 ns. The causes left are
+       the data path's 0.4 ns and the skew between the two gate branches.
+     - Run r21's record; signoff/pending.

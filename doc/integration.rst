@@ -9,8 +9,8 @@ need to place it in the modem chip. The ports and registers are described in
 the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
-This guide describes release 1.0 (commit 19909f1), whose layout comes from
-run r19. Unless a figure names another run, it comes from run r19. The block
+This guide describes release 1.1 (commit 0722b17), whose layout comes from
+run r21. Unless a figure names another run, it comes from run r21. The block
 is not signed off, and the open items are listed at the end.
 
 What you receive
@@ -81,7 +81,7 @@ Command               Result
 A single stage can be run by its name (``synth``, ``scan``, ``floorplan``,
 ``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``eco2``,
 ``finish``). Each stage is rerun only when the content of its inputs has
-changed. A full run takes about 125 minutes on eight threads (run r19).
+changed. A full run takes about 112 minutes on eight threads (run r21).
 
 Outline and layers
 ------------------
@@ -113,7 +113,7 @@ South  239   Metal2 (208), Metal4 (31)   x = 805.44 to 1,188.48 µm  clk, rst_n,
 On the south edge, scan_out, scan_en, test_mode, rst_n, mbist_we and 19 bits
 of mbist_wdata are on Metal4, and every other pin is on Metal2. The south
 pins face the street between the reference and composite SRAMs, where the
-clocks also enter. The pin positions are read from run r19's final database,
+clocks also enter. The pin positions are read from run r21's final database,
 and the LEF gives each pin's exact place.
 
 Supply
@@ -128,8 +128,8 @@ block, the stripes feed the Metal1 cell rails through via stacks and the SRAM
 supply pins through Metal5.
 
 The static IR drop of the block alone, with ideal supplies on its TopMetal1
-pins, is at most 0.09% (1.02 mV) of 1.2 V at the workload's power (40.9 mW at
-typical), in run r19's sign-off. The budget of
+pins, is at most 0.08% (0.99 mV) of 1.2 V at the workload's power (40.7 mW at
+typical), in run r21's sign-off. The budget of
 3% covers the drop in your grid as well, so your share is the rest of it.
 
 Clocks
@@ -137,7 +137,7 @@ Clocks
 
 clk and cfg_clk are asynchronous to each other. Each enters on the south
 edge and is buffered inside the block to its registers and SRAMs. Clock gates
-are integrated gating cells (sg13g2_slgcp_1, 165 instances in run r19), whose
+are integrated gating cells (sg13g2_slgcp_1, 165 instances in run r21), whose
 enables come from the block's own logic: the gates open for the units that
 work on a block, for the register bank during an access, for the stream
 buffers while samples arrive, and for each SRAM on an access. You drive no
@@ -152,21 +152,20 @@ the block's clock pin as a sink whose insertion delay is the mean arrival.
 =========  =======  =================  ===============  ===============  ========
 Corner     Clock    Mean arrival (ns)  Earliest (ns)    Latest (ns)      Skew (ns)
 =========  =======  =================  ===============  ===============  ========
-slow       clk      2.911              2.563            3.045            0.482
-slow       cfg_clk  0.878              0.817            0.907            0.090
-typical    clk      1.843              1.642            2.058            0.416
-typical    cfg_clk  0.563              0.522            0.592            0.070
-fast       clk      1.243              1.121            1.489            0.368
-fast       cfg_clk  0.381              0.355            0.402            0.047
+slow       clk      2.368              2.068            2.450            0.382
+slow       cfg_clk  0.885              0.823            0.914            0.091
+typical    clk      1.510              1.337            1.610            0.273
+typical    cfg_clk  0.567              0.525            0.596            0.070
+fast       clk      1.020              0.910            1.137            0.228
+fast       cfg_clk  0.383              0.357            0.405            0.048
 =========  =======  =================  ===============  ===============  ========
 
-The mean arrival is from run r19's sign-off, and the earliest and latest
-arrival and the skew from run r19's clock-tree check on extracted
+The mean arrival is from run r21's sign-off, and the earliest and latest
+arrival and the skew from run r21's clock-tree check on extracted
 parasitics. The earliest clk arrival is at an SRAM clock pin, since the tree
 clocks the SRAMs 0.2 ns ahead of the registers on purpose. The limits are
-2.7 ns of insertion and 0.6 ns of skew at every corner. Release 1.0 meets
-them at typical and fast, and at slow meets the skew and misses the insertion
-delay by 0.35 ns.
+2.7 ns of insertion and 0.6 ns of skew at every corner, and release 1.1
+meets them at every corner.
 
 The clock gates of the units and SRAMs stand in a root cluster at the centre
 of the die, and every clock wire behind them stops when they close. With no
@@ -243,7 +242,7 @@ Chain    Clock    Flip-flops  Ports
 7        cfg_clk  87          scan_in[7], scan_out[7]
 =======  =======  ==========  ===================
 
-The chains hold all 5,000 flip-flops (run r19's final database). Keep scan_en
+The chains hold all 5,000 flip-flops (run r21's final database). Keep scan_en
 and test_mode low in operation. Fault coverage has not been measured, and no
 test patterns are delivered.
 
@@ -262,8 +261,8 @@ interface, section "SRAM test port".
 Power
 -----
 
-Power is measured by the project's power check on run r19's final netlist,
-with the slow and typical SPEF of run r19's sign-off and the Liberty of each
+Power is measured by the project's power check on run r21's final netlist,
+with the slow and typical SPEF of run r21's sign-off and the Liberty of each
 corner, for cells and SRAMs alike. The activity comes from a simulation of the
 netlist without cell delays, so glitch power is left out. Idle is a window of
 2,371 cycles with both clocks running and no samples, and full load is 66,384
@@ -273,36 +272,35 @@ the sustained rate. Dynamic power is internal and switching power together.
 =======  =========  =====  ============  ============  ==========
 Corner   Window     Part   Dynamic (mW)  Leakage (mW)  Total (mW)
 =======  =========  =====  ============  ============  ==========
-slow     idle       cells  3.330         0.057         3.387
+slow     idle       cells  3.260         0.058         3.318
 slow     idle       SRAMs  0.000         0.011         0.011
-slow     full load  cells  25.933        0.058         25.990
+slow     full load  cells  25.713        0.058         25.772
 slow     full load  SRAMs  7.995         0.011         8.006
-typical  idle       cells  4.127         0.013         4.139
+typical  idle       cells  4.040         0.013         4.053
 typical  idle       SRAMs  0.000         0.002         0.002
-typical  full load  cells  31.259        0.013         31.271
+typical  full load  cells  30.985        0.013         30.998
 typical  full load  SRAMs  9.653         0.002         9.655
 =======  =========  =====  ============  ============  ==========
 
-The whole block takes 3.40 mW idle and 34.00 mW at full load at slow, and
-4.14 and 40.93 mW at typical. Idle standard-cell power, leakage included, is
-13.0% of full load at slow and 13.2% at typical, within the limit of 15% at
+The whole block takes 3.33 mW idle and 33.78 mW at full load at slow, and
+4.06 and 40.65 mW at typical. Idle standard-cell power, leakage included, is
+12.9% of full load at slow and 13.1% at typical, within the limit of 15% at
 slow.
 
 Open items
 ----------
 
-The block is not signed off. The items below are open in release 1.0.
+The block is not signed off. The items below are open in release 1.1.
 
 =====================  ===========================================================================
-Item                   State in run r19
+Item                   State in run r21
 =====================  ===========================================================================
-Setup at slow          misses by 0.037 ns on 3 endpoints (TNS -0.044 ns) in the spectral unit
-Clock tree             insertion 3.045 ns at slow against 2.7 ns; skew, clock-pin slew and port
-                       registers pass, and typical and fast pass
-Electrical limits      two SRAM pins over their limits at slow by a hair (0.5953 against
-                       0.5952 ns of slew, 64.56 against 64 fF)
+Setup at slow          misses by up to 0.404 ns on 32 endpoints (TNS -7.572 ns), all of them
+                       cross_term_i and replica registers of the spectral unit
 Run record             the sign-off's record is written only by a whole run that passes
 =====================  ===========================================================================
 
-Hold, DRC, LVS, antenna rules and static IR drop are clean. DRC was run on
+Hold, the clock tree (insertion, skew, clock-pin slew and port registers),
+the slew, capacitance and fanout limits, DRC, LVS, antenna rules and static
+IR drop are clean. DRC was run on
 the kit's main deck only.

@@ -28,6 +28,8 @@ r16  placement   -0.129    -2.19     n/a        76        not run   n/a         
 r17  sign-off    -0.477    -4.07     -0.051     0         0         839,303     r17_root_cluster_signoff.rst
 r18  sign-off    -1.844    -18.9     -0.215     0         0         838,438     r18_sram_interface_signoff.rst
 r19  sign-off    -0.037    -0.044    +0.021     0         0         839,677     r19_work_bank_row_split.rst
+r20  ECO round   -0.459    -5.48     +0.017     0         0         n/a         r20_tree_detours_removed.rst
+r21  sign-off    -0.404    -7.57     +0.021     0         0         845,392     r21_eco_long_nets_release_1_1.rst
 ===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -45,3 +47,6 @@ flow's at global route after repair with the rebuilt clock tree, and run r16's
 the flow's at placement with the SRAM wrapper registers packed at their pins
 (its overflow is the placement report's global route). Runs r17 to r19 are
 sign-off figures like r09's, each from one make signoff of a clean checkout.
+Run r20 stopped in its third ECO round; its figures are the ECO's reading of
+the extracted layout at the start of that round. Run r21's are sign-off
+figures like r19's.

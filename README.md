@@ -7,51 +7,52 @@ copy of the transmitted reference, forming a 256-tap replica by overlap-save
 and delivering the residual at a constant delay. It is built as one flat hard
 macro, `pcc`, on IHP SG13G2 at 117.5 MHz, with eight single-port SRAMs.
 
-![Routed layout of release 1.0, run r19](runs/r19_final.png)
+![Routed layout of release 1.1, run r21](runs/r21_final.png)
 
-Routed layout of release 1.0 (run r19) from its GDS: Metal1 to Metal5 and the
+Routed layout of release 1.1 (run r21) from its GDS: Metal1 to Metal5 and the
 TopMetal1 supply stripes over the eight SRAMs (north row cross, coefficients
 and auto-spectrum; work banks below them at the west and east edges;
 reference and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-Release 1.0 is commit 19909f1. It is **not signed off**: the `signoff` command
-ends SIGNOFF OPEN, with slack, electrical and record open, and the project's
-clock check misses the insertion delay at slow. Its layout comes from run
-r19, one `make signoff` from a clean checkout of commit 213d0bc at 8 threads
-(about 125 minutes). Commit 19909f1 adds to 213d0bc only documents, records,
-pending rows and the views that run r19 wrote, so no stage's inputs change,
-and `make signoff` at 19909f1 in the same checkout reran only the sign-off
-script (it then also compares the committed views). Every figure below is
-run r19's unless the row names another run.
+Release 1.1 is commit 0722b17. It is **not signed off**: setup at the slow
+corner misses by up to 0.404 ns on 32 endpoints of the spectral unit, so the
+`signoff` command ends SIGNOFF OPEN with slack and record open. Its layout
+comes from run r21, one `make signoff` from a clean checkout of commit
+231aad7 at 8 threads (112 minutes). Commit 0722b17 adds to 231aad7 only
+documents, records, pending rows and the views that run r21 wrote, so no
+stage's inputs change, and `make signoff` at 0722b17 in the same checkout
+reran only the sign-off script. Every figure below is run r21's unless the
+row names another run. Release 1.0 (commit 19909f1, run r19) is superseded.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r19 sign-off bench, 213d0bc |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r19 sign-off bench, 213d0bc |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r19 bench and gatesim, 213d0bc |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r21 sign-off bench, 231aad7 |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r21 sign-off bench, 231aad7 |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r21 bench and gatesim, 231aad7 |
 | Echo suppression after convergence (model) | at least 15 dB | 17.0 dB, 18.0 dB with drift | model tests, 761393b |
-| Cells | about 37,900 logic cells (planned, measured) | 37,882 logic cells, RF_ENTRIES = 8 | r19 sign-off, 213d0bc |
-| Setup at slow, routed | no negative slack | -0.037 ns, 3 endpoints, TNS -0.044 ns | r19 sign-off, 213d0bc |
-| Hold, routed | no negative slack | +0.021 ns | r19 sign-off, 213d0bc |
-| Clock insertion delay, every corner | at most 2.7 ns | 3.045 ns at slow, 2.058 ns at typical, 1.489 ns at fast | r19 clock check, 213d0bc |
-| Clock skew, every corner | at most 0.6 ns | 0.482 ns at slow, 0.416 ns at typical, 0.368 ns at fast | r19 clock check, 213d0bc |
-| Clock-pin slew at typical | at most 150 ps | 126 ps | r19 sign-off, 213d0bc |
-| Port registers against the mean clock arrival | within 0.5 ns | 0.261 ns at slow | r19 sign-off, 213d0bc |
+| Cells | about 37,900 logic cells (planned, measured) | 37,882 logic cells, RF_ENTRIES = 8 | r21 sign-off, 231aad7 |
+| Setup at slow, routed | no negative slack | -0.404 ns, 32 endpoints, TNS -7.572 ns | r21 sign-off, 231aad7 |
+| Hold, routed | no negative slack | +0.021 ns | r21 sign-off, 231aad7 |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.450 ns at slow, 1.610 ns at typical, 1.137 ns at fast | r21 clock check, 231aad7 |
+| Clock skew, every corner | at most 0.6 ns | 0.382 ns at slow, 0.273 ns at typical, 0.228 ns at fast | r21 clock check, 231aad7 |
+| Clock-pin slew at typical | at most 150 ps | 90 ps | r21 sign-off, 231aad7 |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.134 ns at slow | r21 sign-off, 231aad7 |
+| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.5595 ns against 0.5952 ns and 62.64 fF against 64 fF | r21 sign-off, 231aad7 |
 | Starting utilization | 54% | 54.01% | r12, 466a0aa |
-| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r19 sign-off, 213d0bc |
-| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r19, 213d0bc |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r19 sign-off coverage, 213d0bc |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r19 sign-off mutants, 213d0bc |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r19 scan check, 213d0bc |
-| Idle power against full load, at slow | at most 15% | 13.0% (3.39 mW against 25.99 mW of standard-cell power; 13.2% at typical) | r19 power check, 213d0bc |
-| Static IR drop | at most 3% per rail | 0.09% | r19 sign-off, 213d0bc |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r19 sign-off, 213d0bc |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r19 sign-off, 213d0bc |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r21 sign-off, 231aad7 |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r21, 231aad7 |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r21 sign-off coverage, 231aad7 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r21 sign-off mutants, 231aad7 |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r21 scan check, 231aad7 |
+| Idle power against full load, at slow | at most 15% | 12.9% (3.32 mW against 25.77 mW of standard-cell power; 13.1% at typical) | r21 power check, 231aad7 |
+| Static IR drop | at most 3% per rail | 0.08% | r21 sign-off, 231aad7 |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r21 sign-off, 231aad7 |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r21 sign-off, 231aad7 |
 
 The planned size is the measured one, about 37,900 logic cells at
 RF_ENTRIES = 8. The original estimate of 31,000 was 22% low, and the register
@@ -60,31 +61,31 @@ addresses (run r01's record explains).
 
 ### Closed
 
-Hold at every corner, the `signoff` command's clock checks (clock-pin slew
-and port-register skew), clock skew at every corner and the insertion delay
-at typical and fast (run r19), and idle power at the slow corner, which the
-rebuilt clock tree brought from 19.0% to 14.0% (runs r15 and r17).
-Structure, crossings (with the listed handshake, data and reset schemes),
-equivalence of the final netlist with the synthesized one and with the RTL,
-gate-level simulation of every run on both netlists, placement, macros, the
-supply grid's connectivity, antenna rules, parasitics, power, static IR drop,
+Hold at every corner, the clock insertion delay and skew at every corner
+(run r21, after the tree's own detours were taken out in run r20), the
+`signoff` command's clock checks (clock-pin slew and port-register skew),
+the slew, capacitance and fanout limits at every pin, SRAM pins included
+(run r21), and idle power at the slow corner (12.9%). Structure, crossings
+(with the listed handshake, data and reset schemes), equivalence of the
+final netlist with the synthesized one and with the RTL, gate-level
+simulation of every run on both netlists, placement, macros, the supply
+grid's connectivity, antenna rules, parasitics, power, static IR drop,
 routing, LVS, DRC on the main deck, the corners, the constraints checks (sdc,
 constrained, exceptions), coverage and mutants, the outline goal, the
 committed views against the rebuilt ones, and the project's scan shift,
-four-state reset, idle power and floorplan checks.
+four-state reset, clock, idle power and floorplan checks.
 
 ### Open
 
-- Setup at slow misses by 0.037 ns on 3 endpoints in the spectral unit.
-  Each ECO round sizes its repairs on estimated wires, and the next
-  extraction finds nets rerouted round an SRAM, so the rounds go back and
-  forth (-1.507, -0.412, -0.610 ns before each round of run r19).
-- Clock insertion delay at slow is 3.045 ns against 2.7 ns; skew passes. The
-  tree is balanced to its latest branch, a split one that crosses the north
-  street, and extraction adds about 0.3 ns to the tree stage's estimate
-  (run r19).
-- Electrical limits: two SRAM pins miss by a hair at slow (0.5953 ns of slew
-  against 0.5952 ns, and 64.56 fF against 64 fF).
+- Setup at slow misses by up to 0.404 ns on 32 endpoints (TNS -7.572 ns),
+  all `u_spectral.cross_term_i` and `u_spectral.replica` registers. Their
+  multiply and carry paths take about 8.0 ns at slow (7.6 ns in run r19),
+  and the tree clocks their capture registers about 0.3 ns before their
+  launch registers. Setup repair on the extracted layout only resizes them.
+  A trial that clocked the capture registers later by chains of buffers
+  (not in the flow) mended the `replica` registers and left
+  `cross_term_i` at -0.172 ns, because the rest would take the insertion
+  delay past 2.7 ns (run r21's record).
 - `runs/signoff.csv` is written only by a whole run that passes.
 
 Checks left out or not run:
@@ -146,14 +147,15 @@ project's own checks on the final netlist and database (scan shift, four-state
 reset, clock insertion and skew at every corner, idle against full-load
 power, floorplan). Its summary is `build/signoff-summary.txt`. This is a
 single flat level, so flat timing is the level's own. From a clean checkout
-it took about 125 minutes on eight threads in run r19, views and three ECO
+it took about 112 minutes on eight threads in run r21, views and four ECO
 rounds included.
 
 The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `grt` (global routing and repair), `route` (detailed routing and antenna
 repair), `eco` (extraction, then repair on the routed database), `eco2` (a
-second extraction and the same repair, in `build/pcc/eco2/`), `eco3` (a third
-round, in `build/pcc/eco3/`) and `finish`
+second extraction and the same repair, in `build/pcc/eco2/`), `eco3` and
+`eco4` (a third and a fourth round, in `build/pcc/eco3/` and
+`build/pcc/eco4/`) and `finish`
 (final database, netlist and GDS), with `make picture` and
 `make final_picture` for the layout pictures. Each saves its database under
 `build/pcc/` and is rerun only when the content of its inputs changes.
