@@ -333,5 +333,7 @@ covered by a run that shows it fixed, or by a record of why it stands.
        of buf_2 in front of their clock pins, up to 2.65 ns of insertion)
        mended the replica registers and left cross_term_i at -0.172 ns; the
        rest would take the insertion delay past 2.7 ns. The causes left are
-       the data path's 0.4 ns and the skew between the two gate branches.
+       the data path's 0.4 ns (part of it a buffer that the global-route
+       stage's setup repair took out) and the skew between the two gate
+       branches.
      - Run r21's record; signoff/pending.

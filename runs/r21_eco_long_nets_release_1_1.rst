@@ -78,7 +78,12 @@ violation). On the extracted result:
 The ``cross_term_i`` registers need about 0.45 ns, which would take their
 clock past 2.7 ns, so useful skew alone cannot close them. The data path
 itself is 0.4 ns slower than in run r19; that and the 0.3 ns of skew between
-the two gate branches (``_69302_`` and ``_69288_``) are the causes left.
+the two gate branches (``_69302_`` and ``_69288_``) are the causes left. One
+part of the slower path was found: the sg13g2_buf_8 ``place10018`` that
+placement put behind ``_53014_`` on this path is in both runs' tree-stage
+databases, but run r21's global-route stage took it out in its setup repair
+(run r19's kept it), and the nand2_2 then drives the 0.09 pF net itself. No
+later stage puts a buffer back.
 
 Release 1.1
 -----------
@@ -86,4 +91,18 @@ Release 1.1
 Release 1.1 is commit 0722b17, which adds to 231aad7 run r20's record, the
 review rows I9 and I10, and run r21's abstract LEF and Liberty models and
 pending rows, and changes no stage's inputs. Later commits add documents
-only. The sign-off rerun at 0722b17 in run r21's checkout is recorded below.
+only. In run r21's checkout, ``make signoff`` at 0722b17 found every stage
+and view up to date and reran only the sign-off script (22 minutes). The
+command compared the committed views with the rebuilt ones and passed
+``rebuilt``, and with the new pending rows its verdict was::
+
+    signoff: SIGNOFF OPEN pcc (not signed off): 28 passed; open: slack, record; not applicable: lock, frozen, levels, faults (exit 0)
+
+The project's scan shift, four-state reset, clock, idle power and floorplan
+checks passed, and the script ended ``SIGNOFF SCRIPT DONE``.
+
+A trial on run r21's placed database (4 threads, tree stage as in run r21)
+kept the buffers in the global-route stage's setup repair
+(``-skip_buffer_removal``): that stage ended at -0.662 ns (TNS -51.8 ns)
+against run r21's -0.450 ns (TNS -30.6 ns), so buffer removal is not by
+itself the cause to change.
