@@ -193,35 +193,34 @@ $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/eco.inputs.sha
 	$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl > $(LOGS)/5_4_eco.out 2>&1 || { tail -20 $(LOGS)/5_4_eco.out; exit 1; }
 	@grep '^eco:' $(LOGS)/5_4_eco.log
 
-# Second ECO round: extraction and the same ECO script on the first round's database, in build/pcc/eco2
+# Later ECO rounds: extraction and the same ECO script on the previous round's database, in a folder of its
+# own under build/pcc, with logs named by the round's number
+# $(1): the round's folder, $(2): the previous round's database, $(3): the prefix of its logs
+define eco_round
+@mkdir -p $(LOGS) $(BUILD_DIR)/$(1)/reports
+cp $(2) $(BUILD_DIR)/$(1)/5_3_route.odb
+BUILD_DIR=$(BUILD_DIR)/$(1) $(OPENROAD) -log $(LOGS)/$(3)_extract.log flow/extract.tcl > $(LOGS)/$(3)_extract.out 2>&1 || { tail -20 $(LOGS)/$(3)_extract.out; exit 1; }
+BUILD_DIR=$(BUILD_DIR)/$(1) $(OPENROAD) -log $(LOGS)/$(3)_eco.log flow/eco.tcl > $(LOGS)/$(3)_eco.out 2>&1 || { tail -20 $(LOGS)/$(3)_eco.out; exit 1; }
+@grep '^eco:' $(LOGS)/$(3)_eco.log
+endef
+
+# Second ECO round, in build/pcc/eco2
 # The first round estimates the nets it reroutes from their placement, which leaves out their detours round
 # the SRAMs; a second extraction sees them (run r11's database: flow's setup WNS -1.33 to -0.72 ns).
 $(BUILD_DIR)/eco2/5_4_eco.odb: $(BUILD_DIR)/eco2.inputs.sha
-	@mkdir -p $(LOGS) $(BUILD_DIR)/eco2/reports
-	cp $(BUILD_DIR)/5_4_eco.odb $(BUILD_DIR)/eco2/5_3_route.odb
-	BUILD_DIR=$(BUILD_DIR)/eco2 $(OPENROAD) -log $(LOGS)/5_5_extract.log flow/extract.tcl > $(LOGS)/5_5_extract.out 2>&1 || { tail -20 $(LOGS)/5_5_extract.out; exit 1; }
-	BUILD_DIR=$(BUILD_DIR)/eco2 $(OPENROAD) -log $(LOGS)/5_5_eco.log flow/eco.tcl > $(LOGS)/5_5_eco.out 2>&1 || { tail -20 $(LOGS)/5_5_eco.out; exit 1; }
-	@grep '^eco:' $(LOGS)/5_5_eco.log
+	$(call eco_round,eco2,$(BUILD_DIR)/5_4_eco.odb,5_5)
 
 # Third ECO round, in build/pcc/eco3
 # Each round repairs nets whose new routes it can only estimate, and the next extraction finds some of them
 # detoured round an SRAM (run r17's first round: -1.59 ns before, -1.87 ns after on the extracted layout).
 $(BUILD_DIR)/eco3/5_4_eco.odb: $(BUILD_DIR)/eco3.inputs.sha
-	@mkdir -p $(LOGS) $(BUILD_DIR)/eco3/reports
-	cp $(BUILD_DIR)/eco2/5_4_eco.odb $(BUILD_DIR)/eco3/5_3_route.odb
-	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_extract.log flow/extract.tcl > $(LOGS)/5_6_extract.out 2>&1 || { tail -20 $(LOGS)/5_6_extract.out; exit 1; }
-	BUILD_DIR=$(BUILD_DIR)/eco3 $(OPENROAD) -log $(LOGS)/5_6_eco.log flow/eco.tcl > $(LOGS)/5_6_eco.out 2>&1 || { tail -20 $(LOGS)/5_6_eco.out; exit 1; }
-	@grep '^eco:' $(LOGS)/5_6_eco.log
+	$(call eco_round,eco3,$(BUILD_DIR)/eco2/5_4_eco.odb,5_6)
 
 # Fourth ECO round, in build/pcc/eco4
 # In run r20 the rounds read -1.822, -0.302 and -0.459 ns on the extracted layout: a round that finds nothing
 # to repair keeps its database as it is.
 $(BUILD_DIR)/eco4/5_4_eco.odb: $(BUILD_DIR)/eco4.inputs.sha
-	@mkdir -p $(LOGS) $(BUILD_DIR)/eco4/reports
-	cp $(BUILD_DIR)/eco3/5_4_eco.odb $(BUILD_DIR)/eco4/5_3_route.odb
-	BUILD_DIR=$(BUILD_DIR)/eco4 $(OPENROAD) -log $(LOGS)/5_7_extract.log flow/extract.tcl > $(LOGS)/5_7_extract.out 2>&1 || { tail -20 $(LOGS)/5_7_extract.out; exit 1; }
-	BUILD_DIR=$(BUILD_DIR)/eco4 $(OPENROAD) -log $(LOGS)/5_7_eco.log flow/eco.tcl > $(LOGS)/5_7_eco.out 2>&1 || { tail -20 $(LOGS)/5_7_eco.out; exit 1; }
-	@grep '^eco:' $(LOGS)/5_7_eco.log
+	$(call eco_round,eco4,$(BUILD_DIR)/eco3/5_4_eco.odb,5_7)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)
