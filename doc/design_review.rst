@@ -325,9 +325,10 @@ covered by a run that shows it fixed, or by a record of why it stands.
      - After run r21's four ECO rounds, 32 u_spectral.cross_term_i and
        u_spectral.replica registers miss setup at slow by up to 0.404 ns.
        Their multiply and carry paths take 8.0 ns (7.6 ns in run r19), and
-       the tree clocks their capture registers 0.3 ns before their launch
-       registers, which sit under another gate's branch. Setup repair on the
-       extracted layout only resizes them.
+       the sign-off's 5% derate sets their capture clock 0.3 ns before their
+       launch clock, because the two registers sit under gate branches that
+       part at the root cluster (the arrivals themselves are 0.06 ns apart).
+       Setup repair on the extracted layout only resizes them.
      - high
      - Not fixed. A trial that clocked the capture registers later (chains
        of buf_2 in front of their clock pins, up to 2.65 ns of insertion)

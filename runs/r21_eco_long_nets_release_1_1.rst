@@ -75,6 +75,15 @@ violation). On the extracted result:
   ``replica`` register) missed hold at fast by up to 0.006 ns, because the
   trial checked hold at the data input only.
 
+Most of that 0.30 ns is the on-chip derate, not the tree's balance. Taken
+midway between early and late, the two clock pins arrive at 2.248 and
+2.211 ns at slow at the tree stage and at 2.390 and 2.330 ns on the
+extracted layout (0.04 and 0.06 ns apart). The sign-off times the launch
+clock late and the capture clock early with 5% of derate, and the two
+branches part at the root cluster (gate copies ``gatecopy_11`` and
+``gatecopy_13``), so the common path that gives back the pessimism is only
+the trunk and the root buffers (0.048 ns).
+
 The ``cross_term_i`` registers need about 0.45 ns, which would take their
 clock past 2.7 ns, so useful skew alone cannot close them. The data path
 itself is 0.4 ns slower than in run r19; that and the 0.3 ns of skew between

@@ -80,8 +80,10 @@ four-state reset, clock, idle power and floorplan checks.
 - Setup at slow misses by up to 0.404 ns on 32 endpoints (TNS -7.572 ns),
   all `u_spectral.cross_term_i` and `u_spectral.replica` registers. Their
   multiply and carry paths take about 8.0 ns at slow (7.6 ns in run r19),
-  and the tree clocks their capture registers about 0.3 ns before their
-  launch registers. Setup repair on the extracted layout only resizes them.
+  and with the sign-off's 5% derate their capture clock comes about 0.3 ns
+  before their launch clock, since the two sit under gate branches that part
+  at the root cluster. Setup repair on the extracted layout only resizes
+  them.
   A trial that clocked the capture registers later by chains of buffers
   (not in the flow) mended the `replica` registers and left
   `cross_term_i` at -0.172 ns, because the rest would take the insertion
