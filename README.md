@@ -23,8 +23,10 @@ comes from run r21, one `make signoff` from a clean checkout of commit
 231aad7 at 8 threads (112 minutes). Commit 0722b17 adds to 231aad7 only
 documents, records, pending rows and the views that run r21 wrote, so no
 stage's inputs change, and `make signoff` at 0722b17 in the same checkout
-reran only the sign-off script. Every figure below is run r21's unless the
-row names another run. Release 1.0 (commit 19909f1, run r19) is superseded.
+reran only the sign-off script; it ended SIGNOFF OPEN with 28 checks
+passed. Later commits add documents and write the later ECO rounds' make
+rules as one recipe with the same commands. Every figure below is run r21's
+unless the row names another run. Release 1.0 (commit 19909f1, run r19) is superseded.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
@@ -87,7 +89,8 @@ four-state reset, clock, idle power and floorplan checks.
   A trial that clocked the capture registers later by chains of buffers
   (not in the flow) mended the `replica` registers and left
   `cross_term_i` at -0.172 ns, because the rest would take the insertion
-  delay past 2.7 ns (run r21's record).
+  delay past 2.7 ns; it also broke hold on three scan inputs by up to
+  0.006 ns, which its own check did not look at (run r21's record).
 - `runs/signoff.csv` is written only by a whole run that passes.
 
 Checks left out or not run:
