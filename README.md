@@ -90,7 +90,9 @@ four-state reset, clock, idle power and floorplan checks.
   (not in the flow) mended the `replica` registers and left
   `cross_term_i` at -0.172 ns, because the rest would take the insertion
   delay past 2.7 ns; it also broke hold on three scan inputs by up to
-  0.006 ns, which its own check did not look at (run r21's record).
+  0.006 ns, which its own check did not look at (run r21's record). The
+  best setup figure so far is run r19's -0.037 ns on 3 endpoints (release
+  1.0), whose clock tree missed the insertion delay at slow (3.045 ns).
 - `runs/signoff.csv` is written only by a whole run that passes.
 
 Checks left out or not run:
