@@ -37,8 +37,39 @@ hierarchy -check -top $top
 
 # Flatten, because sign-off and the layout are flat and the wrappers are thin
 # Multipliers become Booth arrays and carries Han-Carlson prefix trees, because ripple carries through a
-# 16-bit product miss the core period at the slow corner.
-synth -flatten -top $top -booth -extra-map +/choices/han-carlson.v
+# 16-bit product miss the core period at the slow corner. The fine steps of synth are written out below.
+synth -flatten -top $top -booth -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+
+# Keep the carry trees of wide adders out of ABC's generic pass
+# That pass rewrites logic for area (dc2), and it turns a prefix carry tree back into a ripple carry: the
+# spectral unit's 20-bit rounding adder reached the cross-term registers through 13 carry stages in run
+# r21, its worst setup paths. Adders and sums of prefix_width bits and more are mapped first, the cells of
+# their Han-Carlson trees are marked, and the generic pass maps everything else. The liberty mapping
+# further down still maps the marked cells. Narrower adders stay with the generic pass, because keeping
+# every carry tree out of it cost about 16,000 um2 of cells in a trial, more than the fixed outline leaves
+# at 54% starting utilization (20 bits: about 8,000 um2, 54.33%).
+set prefix_width 20
+yosys select -set before_wide t:*
+yosys select -set wide t:\$alu t:\$macc t:\$macc_v2 %u %u r:Y_WIDTH>=$prefix_width %i
+set wide_count [lindex [tee -q -s result.string select -count @wide] 0]
+for {set pass 0} {$pass < 3} {incr pass} {
+  yosys techmap -map +/techmap.v -map +/choices/han-carlson.v @wide
+  yosys select -set wide t:* @before_wide %d
+}
+yosys setattr -set pcc_prefix_tree 1 @wide a:src=*han-carlson.v* %i
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
+yosys abc a:pcc_prefix_tree %n
+opt -fast
+regexp {\d+} [tee -q -s result.string select -count t:* a:pcc_prefix_tree %i] kept
+puts "synth: $wide_count adders of $prefix_width bits or more keep $kept carry-tree cells out of the generic ABC pass"
+if {$wide_count == 0 || $kept == 0} {
+  error "synth: no wide adder found to keep out of the generic ABC pass"
+}
+synth -top $top -run check:
 opt_clean -purge
 
 # Infer clock gates
