@@ -169,8 +169,11 @@ $(BUILD_DIR)/eco3.inputs.sha: $(BUILD_DIR)/eco2/5_4_eco.odb FORCE
 $(BUILD_DIR)/eco4.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco3/5_4_eco.odb,$(THREADS))
 
-$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/eco4/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(BUILD_DIR)/eco4/5_4_eco.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
+$(BUILD_DIR)/clock_fanout.inputs.sha: $(BUILD_DIR)/eco4/5_4_eco.odb FORCE
+	$(call stamp,flow/clock_fanout.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco4/5_4_eco.odb,$(THREADS))
+
+$(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_8_clock_fanout.odb FORCE
+	$(call stamp,flow/finish.tcl $(BUILD_DIR)/5_8_clock_fanout.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))
 
 $(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/cts.inputs.sha
 	@mkdir -p $(LOGS)
@@ -221,6 +224,12 @@ $(BUILD_DIR)/eco3/5_4_eco.odb: $(BUILD_DIR)/eco3.inputs.sha
 # to repair keeps its database as it is.
 $(BUILD_DIR)/eco4/5_4_eco.odb: $(BUILD_DIR)/eco4.inputs.sha
 	$(call eco_round,eco4,$(BUILD_DIR)/eco3/5_4_eco.odb,5_7)
+
+# Fanout of clock nets, on the fourth round's database
+$(BUILD_DIR)/5_8_clock_fanout.odb: $(BUILD_DIR)/clock_fanout.inputs.sha
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) -log $(LOGS)/5_8_clock_fanout.log flow/clock_fanout.tcl > $(LOGS)/5_8_clock_fanout.out 2>&1 || { tail -20 $(LOGS)/5_8_clock_fanout.out; exit 1; }
+	@grep '^clock_fanout:' $(LOGS)/5_8_clock_fanout.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)

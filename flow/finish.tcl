@@ -1,7 +1,7 @@
 # Final views
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
-read_db $build/eco4/5_4_eco.odb
+read_db $build/5_8_clock_fanout.odb
 set block [ord::get_db_block]
 
 # Connect the supply pins of fill and antenna cells
