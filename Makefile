@@ -137,7 +137,7 @@ $(BUILD_DIR)/stitch.inputs.sha: FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stitch.inputs.sha
 
 # Clock tree, routing and final views
-.PHONY: stitch cts grt route eco eco2 eco3 eco4 finish
+.PHONY: stitch cts grt route eco eco2 eco3 eco4 clock_fanout finish
 
 cts: $(BUILD_DIR)/5_1_cts.odb
 grt: $(BUILD_DIR)/5_2_grt.odb
@@ -146,6 +146,7 @@ eco: $(BUILD_DIR)/5_4_eco.odb
 eco2: $(BUILD_DIR)/eco2/5_4_eco.odb
 eco3: $(BUILD_DIR)/eco3/5_4_eco.odb
 eco4: $(BUILD_DIR)/eco4/5_4_eco.odb
+clock_fanout: $(BUILD_DIR)/5_8_clock_fanout.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/5_place.odb FORCE

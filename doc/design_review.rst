@@ -338,3 +338,34 @@ covered by a run that shows it fixed, or by a record of why it stands.
        stage's setup repair took out) and the skew between the two gate
        branches.
      - Run r21's record; signoff/pending.
+   * - I12
+     - The paths of I11 were slow at their source: in the synthesized netlist
+       the spectral unit's 20-bit rounding adder reached the cross-term
+       registers through 13 ripple-carry stages (5.79 ns at slow without
+       wires). Synthesis builds Han-Carlson carry trees, and ABC's generic
+       pass, whose area rewriting (dc2) turns a prefix carry tree back into a
+       ripple carry, undid them before the liberty mapping.
+     - high
+     - Synthesis maps adders and sums of 20 bits and more first, marks the
+       cells of their carry trees and keeps them out of the generic pass; the
+       liberty mapping still maps them. Keeping every carry tree out would
+       cost about 16,000 µm², more than the fixed outline leaves at 54%
+       starting utilization; 20 bits cost 8,300 µm² (54.33%).
+     - Run r22: the worst of these paths takes 4.71 ns in the synthesized
+       netlist (run r21: 5.79 ns), and global route ends its repair at
+       +0.005 ns (run r21: -0.469 ns).
+   * - I13
+     - Run r22's sign-off failed electrical on one clock net: the tree stage
+       had hung the seven spread buffers of clock gate ``_32353_``'s far
+       register groups on the builder buffer below the gate, which already
+       drove two, so ``padbuf_53914467`` drove 9 inputs against the
+       library's 8. Neither repair_design nor the ECO's fanout count looks at
+       clock nets.
+     - medium
+     - A stage after the last ECO round gives each net over 8 inputs a copy
+       of its driving buffer, beside it on the same input net, which takes
+       the loads on the far side, and reroutes the changed nets. The tree
+       stage itself still makes the net; bounding the spread buffers' feed
+       in the tree script waits for a run that repeats the tree stage.
+     - Run r22's record: the stage split the net 5/4 with no routing or
+       antenna violation, and the sign-off's fanout items passed.

@@ -9,9 +9,10 @@ need to place it in the modem chip. The ports and registers are described in
 the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
-This guide describes release 1.1 (commit 0722b17), whose layout comes from
-run r21. Unless a figure names another run, it comes from run r21. The block
-is not signed off, and the open items are listed at the end.
+This guide describes release 1.2 (the commit that records runs/signoff.csv),
+whose layout comes from run r22. Unless a figure names another run, it comes
+from run r22. The ``signoff`` command ends SIGNOFF PASS on the release; what
+remains open is listed at the end.
 
 What you receive
 ----------------
@@ -51,13 +52,14 @@ model serves both modes, and the port drivers of the block's own constraints
 are left out, so that your drivers are not counted twice. The block's 5% cell
 and net derates are included.
 
-The release's models were read once as a new user would: the kit's
+The models of release 1.1 were read once as a new user would: the kit's
 technology and cell LEF, the abstract LEF, the slow cell Liberty and the slow
 model loaded into OpenROAD without a warning, and a top with flip-flops on
 ref_valid, res_valid, cfg_req and cfg_ack linked and timed. With propagated
 clocks and no chip tree, the flip-flop to ref_valid path met setup by 9.00 ns
 and missed hold by 1.47 ns, because the block's registers take the clock
-2.9 ns after its pin at slow. Your clock tree must therefore deliver the
+2.9 ns after its pin at slow. Release 1.2's models were not read so. Your
+clock tree must therefore deliver the
 clock to the block's pin early by the block's mean insertion delay (see
 Clocks), and the hold check then has the margin that the port budgets give.
 
@@ -79,9 +81,10 @@ Command               Result
 ====================  ==========================================================
 
 A single stage can be run by its name (``synth``, ``scan``, ``floorplan``,
-``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco``, ``eco2``,
-``finish``). Each stage is rerun only when the content of its inputs has
-changed. A full run takes about 112 minutes on eight threads (run r21).
+``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco`` to ``eco4``,
+``clock_fanout``, ``finish``). Each stage is rerun only when the content of its
+inputs has changed. A full run takes about 158 minutes on eight threads (run
+r22).
 
 Outline and layers
 ------------------
@@ -113,7 +116,7 @@ South  239   Metal2 (208), Metal4 (31)   x = 805.44 to 1,188.48 µm  clk, rst_n,
 On the south edge, scan_out, scan_en, test_mode, rst_n, mbist_we and 19 bits
 of mbist_wdata are on Metal4, and every other pin is on Metal2. The south
 pins face the street between the reference and composite SRAMs, where the
-clocks also enter. The pin positions are read from run r21's final database,
+clocks also enter. The pin positions are read from run r22's final database,
 and the LEF gives each pin's exact place.
 
 Supply
@@ -128,8 +131,8 @@ block, the stripes feed the Metal1 cell rails through via stacks and the SRAM
 supply pins through Metal5.
 
 The static IR drop of the block alone, with ideal supplies on its TopMetal1
-pins, is at most 0.08% (0.99 mV) of 1.2 V at the workload's power (40.7 mW at
-typical), in run r21's sign-off. The budget of
+pins, is at most 0.12% (1.39 mV) of 1.2 V at the workload's power (40.8 mW at
+typical), in run r22's sign-off. The budget of
 3% covers the drop in your grid as well, so your share is the rest of it.
 
 Clocks
@@ -137,7 +140,7 @@ Clocks
 
 clk and cfg_clk are asynchronous to each other. Each enters on the south
 edge and is buffered inside the block to its registers and SRAMs. Clock gates
-are integrated gating cells (sg13g2_slgcp_1, 165 instances in run r21), whose
+are integrated gating cells (sg13g2_slgcp_1, 165 instances in run r22), whose
 enables come from the block's own logic: the gates open for the units that
 work on a block, for the register bank during an access, for the stream
 buffers while samples arrive, and for each SRAM on an access. You drive no
@@ -152,19 +155,20 @@ the block's clock pin as a sink whose insertion delay is the mean arrival.
 =========  =======  =================  ===============  ===============  ========
 Corner     Clock    Mean arrival (ns)  Earliest (ns)    Latest (ns)      Skew (ns)
 =========  =======  =================  ===============  ===============  ========
-slow       clk      2.368              2.068            2.450            0.382
-slow       cfg_clk  0.885              0.823            0.914            0.091
-typical    clk      1.510              1.337            1.610            0.273
-typical    cfg_clk  0.567              0.525            0.596            0.070
-fast       clk      1.020              0.910            1.137            0.228
-fast       cfg_clk  0.383              0.357            0.405            0.048
+slow       clk      2.206              1.848            2.401            0.554
+slow       cfg_clk  0.904              0.860            0.921            0.061
+typical    clk      1.417              1.209            1.659            0.450
+typical    cfg_clk  0.577              0.554            0.600            0.046
+fast       clk      0.960              0.836            1.222            0.386
+fast       cfg_clk  0.389              0.381            0.409            0.028
 =========  =======  =================  ===============  ===============  ========
 
-The mean arrival is from run r21's sign-off, and the earliest and latest
-arrival and the skew from run r21's clock-tree check on extracted
+The mean arrival is from run r22's sign-off, and the earliest and latest
+arrival and the skew from run r22's clock-tree check on extracted
 parasitics. The earliest clk arrival is at an SRAM clock pin, since the tree
-clocks the SRAMs 0.2 ns ahead of the registers on purpose. The limits are
-2.7 ns of insertion and 0.6 ns of skew at every corner, and release 1.1
+clocks the SRAMs ahead of the registers on purpose (1.848 to 1.992 ns at
+slow, against 1.993 to 2.401 ns at the flip-flops). The limits are
+2.7 ns of insertion and 0.6 ns of skew at every corner, and release 1.2
 meets them at every corner.
 
 The clock gates of the units and SRAMs stand in a root cluster at the centre
@@ -242,7 +246,7 @@ Chain    Clock    Flip-flops  Ports
 7        cfg_clk  87          scan_in[7], scan_out[7]
 =======  =======  ==========  ===================
 
-The chains hold all 5,000 flip-flops (run r21's final database). Keep scan_en
+The chains hold all 5,000 flip-flops (run r22's final database). Keep scan_en
 and test_mode low in operation. Fault coverage has not been measured, and no
 test patterns are delivered.
 
@@ -261,8 +265,8 @@ interface, section "SRAM test port".
 Power
 -----
 
-Power is measured by the project's power check on run r21's final netlist,
-with the slow and typical SPEF of run r21's sign-off and the Liberty of each
+Power is measured by the project's power check on run r22's final netlist,
+with the slow and typical SPEF of run r22's sign-off and the Liberty of each
 corner, for cells and SRAMs alike. The activity comes from a simulation of the
 netlist without cell delays, so glitch power is left out. Idle is a window of
 2,371 cycles with both clocks running and no samples, and full load is 66,384
@@ -272,35 +276,33 @@ the sustained rate. Dynamic power is internal and switching power together.
 =======  =========  =====  ============  ============  ==========
 Corner   Window     Part   Dynamic (mW)  Leakage (mW)  Total (mW)
 =======  =========  =====  ============  ============  ==========
-slow     idle       cells  3.260         0.058         3.318
+slow     idle       cells  3.050         0.058         3.108
 slow     idle       SRAMs  0.000         0.011         0.011
-slow     full load  cells  25.713        0.058         25.772
+slow     full load  cells  25.779        0.059         25.838
 slow     full load  SRAMs  7.995         0.011         8.006
-typical  idle       cells  4.040         0.013         4.053
+typical  idle       cells  3.777         0.013         3.789
 typical  idle       SRAMs  0.000         0.002         0.002
-typical  full load  cells  30.985        0.013         30.998
+typical  full load  cells  31.071        0.013         31.083
 typical  full load  SRAMs  9.653         0.002         9.655
 =======  =========  =====  ============  ============  ==========
 
-The whole block takes 3.33 mW idle and 33.78 mW at full load at slow, and
-4.06 and 40.65 mW at typical. Idle standard-cell power, leakage included, is
-12.9% of full load at slow and 13.1% at typical, within the limit of 15% at
+The whole block takes 3.12 mW idle and 33.84 mW at full load at slow, and
+3.79 and 40.74 mW at typical. Idle standard-cell power, leakage included, is
+12.0% of full load at slow and 12.2% at typical, within the limit of 15% at
 slow.
 
 Open items
 ----------
 
-The block is not signed off. The items below are open in release 1.1.
+The ``signoff`` command ends SIGNOFF PASS on release 1.2, and the project's
+scan shift, four-state reset, clock, idle power and floorplan checks pass.
+Setup, hold, the clock tree (insertion, skew, clock-pin slew and port
+registers), the slew, capacitance and fanout limits, DRC, LVS, antenna rules
+and static IR drop are clean. DRC was run on the kit's main deck only.
 
-=====================  ===========================================================================
-Item                   State in run r21
-=====================  ===========================================================================
-Setup at slow          misses by up to 0.404 ns on 32 endpoints (TNS -7.572 ns), all of them
-                       cross_term_i and replica registers of the spectral unit
-Run record             the sign-off's record is written only by a whole run that passes
-=====================  ===========================================================================
-
-Hold, the clock tree (insertion, skew, clock-pin slew and port registers),
-the slew, capacitance and fanout limits, DRC, LVS, antenna rules and static
-IR drop are clean. DRC was run on
-the kit's main deck only.
+One ``make signoff`` from a clean checkout of the release commit has not been
+run yet: the release's layout comes from run r22, which ran every stage from
+a clean checkout of commit 87d8f6c and then, in the same checkout, the fanout
+stage that commit 9ee7c42 added (the README's Status section says how). The
+margins are small: setup +0.080 ns at slow, hold +0.021 ns at fast, and clock
+skew 0.554 ns at slow against 0.6 ns.

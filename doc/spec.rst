@@ -503,17 +503,21 @@ about 30.5 mW).
 Sizes and margins
 -----------------
 
-- Size: the planned size is about 37,900 logic cells (without buffers, ties
+- Size: the planned size is about 39,000 logic cells (without buffers, ties
   and SRAMs) and 5,000 flip-flops, as measured by synthesis at RF_ENTRIES = 8
-  (37,922 and 4,998 at the RTL freeze). This corrects the original estimate
-  of 31,000, which was 22% low. The register file cannot move the size,
-  because the schedule uses eight entries at fixed addresses.
+  (37,922 and 4,998 at the RTL freeze; 37,882 until synthesis kept the carry
+  trees of adders of 20 bits and more out of ABC's generic pass, which gives
+  39,005). This corrects the original estimate of 31,000, which the measured
+  size exceeds by 26%. The register file cannot move the size, because the
+  schedule uses eight entries at fixed addresses.
 - Outline: the outline is fixed from the netlist of the RTL freeze. After
   scan replacement its cells take 664,722 µm² and the SRAMs 731,753 µm², so
   a core of 54% starting utilization at 1.5:1 is 1,976.64 × 1,307.88 µm
   (4,118 sites by 346 rows, 54.02%). With margins of 21 sites (10.08 µm) and
   3 rows (11.34 µm) the die is 1,996.80 × 1,330.56 µm, 2,656,862 µm²
-  (1.501:1).
+  (1.501:1). With the wide adders' carry trees kept from ABC's generic pass,
+  the cells after scan replacement take 672,868 µm², and the fixed core
+  starts at 54.33% utilization.
 
 - Throughput: 8,960 cycles a block at most, against about 8,360 planned
   (measured figure: ``FIGURE block_cycles`` of the sustained run).

@@ -7,93 +7,102 @@ copy of the transmitted reference, forming a 256-tap replica by overlap-save
 and delivering the residual at a constant delay. It is built as one flat hard
 macro, `pcc`, on IHP SG13G2 at 117.5 MHz, with eight single-port SRAMs.
 
-![Routed layout of release 1.1, run r21](runs/r21_final.png)
+![Routed layout of release 1.2, run r22](runs/r22_final.png)
 
-Routed layout of release 1.1 (run r21) from its GDS: Metal1 to Metal5 and the
+Routed layout of release 1.2 (run r22) from its GDS: Metal1 to Metal5 and the
 TopMetal1 supply stripes over the eight SRAMs (north row cross, coefficients
 and auto-spectrum; work banks below them at the west and east edges;
 reference and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-Release 1.1 is commit 0722b17. It is **not signed off**: setup at the slow
-corner misses by up to 0.404 ns on 32 endpoints of the spectral unit, so the
-`signoff` command ends SIGNOFF OPEN with slack and record open. Its layout
-comes from run r21, one `make signoff` from a clean checkout of commit
-231aad7 at 8 threads (112 minutes). Commit 0722b17 adds to 231aad7 only
-documents, records, pending rows and the views that run r21 wrote, so no
-stage's inputs change, and `make signoff` at 0722b17 in the same checkout
-reran only the sign-off script; it ended SIGNOFF OPEN with 28 checks
-passed. Later commits add documents and write the later ECO rounds' make
-rules as one recipe with the same commands. Every figure below is run r21's
-unless the row names another run. Release 1.0 (commit 19909f1, run r19) is superseded.
+Release 1.2 is signed off: `signoff run signoff/pcc.toml --record` at commit
+8ed2eec ended **SIGNOFF PASS** for `pcc` (29 passed; lock, frozen, levels,
+faults and record not applicable) and wrote `runs/signoff.csv`, and the
+project's scan shift, four-state reset, clock, idle power and floorplan checks
+passed on the same layout. `signoff/pending` is empty. How the layout was
+made:
+
+- Run r22 is one `make signoff` from a clean checkout of commit 87d8f6c at 8
+  threads (158 minutes). It ran every stage through the fourth ECO round, and
+  its sign-off failed only on one clock net that drove 9 inputs against the
+  library's 8, on the committed views (still run r21's) and on the slack row
+  that no longer had anything under it.
+- Commit 9ee7c42 adds a fanout stage after the last ECO round.
+  `make signoff` at 9ee7c42, in the same checkout, ran only that stage, the
+  final stage, the views and the sign-off script: 27 checks passed, and only
+  the views and the pending row failed; the project's own checks passed.
+- Commit 8ed2eec adds run r22's views and empties the pending list; the
+  record run above was made at that commit in the same checkout.
+
+No stage before the fanout stage has other inputs at 8ed2eec than at 87d8f6c,
+and the stages repeat their results exactly at 8 threads (run r22 repeated a
+4-thread trial's figures through global route), but one `make signoff` from a
+clean checkout of the release has not been run yet. Every figure below is run
+r22's after the fanout stage unless the row names another run.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r21 sign-off bench, 231aad7 |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r21 sign-off bench, 231aad7 |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r21 bench and gatesim, 231aad7 |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r22 sign-off bench |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r22 sign-off bench |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r22 bench and gatesim |
 | Echo suppression after convergence (model) | at least 15 dB | 17.0 dB, 18.0 dB with drift | model tests, 761393b |
-| Cells | about 37,900 logic cells (planned, measured) | 37,882 logic cells, RF_ENTRIES = 8 | r21 sign-off, 231aad7 |
-| Setup at slow, routed | no negative slack | -0.404 ns, 32 endpoints, TNS -7.572 ns | r21 sign-off, 231aad7 |
-| Hold, routed | no negative slack | +0.021 ns | r21 sign-off, 231aad7 |
-| Clock insertion delay, every corner | at most 2.7 ns | 2.450 ns at slow, 1.610 ns at typical, 1.137 ns at fast | r21 clock check, 231aad7 |
-| Clock skew, every corner | at most 0.6 ns | 0.382 ns at slow, 0.273 ns at typical, 0.228 ns at fast | r21 clock check, 231aad7 |
-| Clock-pin slew at typical | at most 150 ps | 90 ps | r21 sign-off, 231aad7 |
-| Port registers against the mean clock arrival | within 0.5 ns | 0.134 ns at slow | r21 sign-off, 231aad7 |
-| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.5595 ns against 0.5952 ns and 62.64 fF against 64 fF | r21 sign-off, 231aad7 |
-| Starting utilization | 54% | 54.01% | r12, 466a0aa |
-| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r21 sign-off, 231aad7 |
-| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r21, 231aad7 |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r21 sign-off coverage, 231aad7 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r21 sign-off mutants, 231aad7 |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r21 scan check, 231aad7 |
-| Idle power against full load, at slow | at most 15% | 12.9% (3.32 mW against 25.77 mW of standard-cell power; 13.1% at typical) | r21 power check, 231aad7 |
-| Static IR drop | at most 3% per rail | 0.08% | r21 sign-off, 231aad7 |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r21 sign-off, 231aad7 |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r21 sign-off, 231aad7 |
+| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r22 sign-off |
+| Setup at slow, routed | no negative slack | +0.080 ns | r22 sign-off |
+| Hold, routed | no negative slack | +0.021 ns (fast) | r22 sign-off |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.401 ns at slow, 1.659 ns at typical, 1.222 ns at fast | r22 clock check |
+| Clock skew, every corner | at most 0.6 ns | 0.554 ns at slow, 0.450 ns at typical, 0.386 ns at fast | r22 clock check |
+| Clock-pin slew at typical | at most 150 ps | 68 ps | r22 sign-off |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.285 ns at slow | r22 sign-off |
+| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.583 ns against 0.5952 ns and 61.41 fF against 64 fF | r22 sign-off |
+| Starting utilization | 54% | 54.33% | r22 floorplan |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r22 sign-off |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r22 |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r22 sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r22 sign-off mutants |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r22 scan check |
+| Idle power against full load, at slow | at most 15% | 12.0% (3.11 mW against 25.84 mW of standard-cell power; 12.2% at typical) | r22 power check |
+| Static IR drop | at most 3% per rail | 0.12% | r22 sign-off |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r22 sign-off |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r22 sign-off |
 
-The planned size is the measured one, about 37,900 logic cells at
-RF_ENTRIES = 8. The original estimate of 31,000 was 22% low, and the register
-file cannot move the size, because its schedule uses eight entries at fixed
-addresses (run r01's record explains).
+The planned size is the measured one, about 39,000 logic cells at
+RF_ENTRIES = 8 (37,882 until synthesis kept the carry trees of adders of 20
+bits and more out of ABC's generic pass, run r22). The original estimate of
+31,000 is exceeded by 26%, and the register file cannot move the size,
+because its schedule uses eight entries at fixed addresses (run r01's record
+explains).
 
 ### Closed
 
-Hold at every corner, the clock insertion delay and skew at every corner
-(run r21, after the tree's own detours were taken out in run r20), the
-`signoff` command's clock checks (clock-pin slew and port-register skew),
-the slew, capacitance and fanout limits at every pin, SRAM pins included
-(run r21), and idle power at the slow corner (12.9%). Structure, crossings
-(with the listed handshake, data and reset schemes), equivalence of the
-final netlist with the synthesized one and with the RTL, gate-level
-simulation of every run on both netlists, placement, macros, the supply
-grid's connectivity, antenna rules, parasitics, power, static IR drop,
-routing, LVS, DRC on the main deck, the corners, the constraints checks (sdc,
-constrained, exceptions), coverage and mutants, the outline goal, the
-committed views against the rebuilt ones, and the project's scan shift,
-four-state reset, clock, idle power and floorplan checks.
+Every check of the `signoff` command and every project check, in release
+1.2: setup and hold at every corner in both modes (run r22, after synthesis
+stopped undoing the carry trees of wide adders), the clock insertion delay
+and skew at every corner, clock-pin slew and port-register skew, the slew,
+capacitance and fanout limits at every pin (SRAM pins included), idle power
+at the slow corner (12.0%), structure, crossings (with the listed handshake,
+data and reset schemes), equivalence of the final netlist with the
+synthesized one and with the RTL, gate-level simulation of every run on both
+netlists, placement, macros, the supply grid's connectivity, antenna rules,
+parasitics, power, static IR drop, routing, LVS, DRC on the main deck, the
+corners, the constraints checks (sdc, constrained, exceptions), coverage and
+mutants, the outline goal, the committed views against the rebuilt ones, the
+record, and the project's scan shift, four-state reset, clock, idle power and
+floorplan checks.
 
 ### Open
 
-- Setup at slow misses by up to 0.404 ns on 32 endpoints (TNS -7.572 ns),
-  all `u_spectral.cross_term_i` and `u_spectral.replica` registers. Their
-  multiply and carry paths take about 8.0 ns at slow (7.6 ns in run r19),
-  and with the sign-off's 5% derate their capture clock comes about 0.3 ns
-  before their launch clock, since the two sit under gate branches that part
-  at the root cluster. Setup repair on the extracted layout only resizes
-  them.
-  A trial that clocked the capture registers later by chains of buffers
-  (not in the flow) mended the `replica` registers and left
-  `cross_term_i` at -0.172 ns, because the rest would take the insertion
-  delay past 2.7 ns; it also broke hold on three scan inputs by up to
-  0.006 ns, which its own check did not look at (run r21's record). The
-  best setup figure so far is run r19's -0.037 ns on 3 endpoints (release
-  1.0), whose clock tree missed the insertion delay at slow (3.045 ns).
-- `runs/signoff.csv` is written only by a whole run that passes.
+- One `make signoff` from a clean checkout of the release, to show that its
+  figures come from its own commit in one run (see Status).
+- The tree stage still hangs more than eight loads on a clock buffer where a
+  gate's far register groups are fed from the top of its tree; the fanout
+  stage after the ECO mends it on the routed database (run r22's record).
+- Setup at slow holds with 0.080 ns and hold at fast with 0.021 ns, and the
+  clock skew at slow is 0.554 ns against 0.6 ns: little margin is left for
+  a change that moves the tree.
 
 Checks left out or not run:
 
@@ -154,15 +163,16 @@ project's own checks on the final netlist and database (scan shift, four-state
 reset, clock insertion and skew at every corner, idle against full-load
 power, floorplan). Its summary is `build/signoff-summary.txt`. This is a
 single flat level, so flat timing is the level's own. From a clean checkout
-it took about 112 minutes on eight threads in run r21, views and four ECO
-rounds included.
+it took 158 minutes on eight threads in run r22, views and four ECO rounds
+included.
 
 The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `grt` (global routing and repair), `route` (detailed routing and antenna
 repair), `eco` (extraction, then repair on the routed database), `eco2` (a
 second extraction and the same repair, in `build/pcc/eco2/`), `eco3` and
 `eco4` (a third and a fourth round, in `build/pcc/eco3/` and
-`build/pcc/eco4/`) and `finish`
+`build/pcc/eco4/`), `clock_fanout` (a copy of the driver for any net over the
+library's fanout of 8) and `finish`
 (final database, netlist and GDS), with `make picture` and
 `make final_picture` for the layout pictures. Each saves its database under
 `build/pcc/` and is rerun only when the content of its inputs changes.
