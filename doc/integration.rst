@@ -9,8 +9,8 @@ need to place it in the modem chip. The ports and registers are described in
 the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
-This guide describes release 1.2 (the commit that records runs/signoff.csv),
-whose layout comes from run r22. Unless a figure names another run, it comes
+This guide describes release 1.2 (commit 0899e3d), whose layout comes from
+run r22. Unless a figure names another run, it comes
 from run r22. The ``signoff`` command ends SIGNOFF PASS on the release; what
 remains open is listed at the end.
 

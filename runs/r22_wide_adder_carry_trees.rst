@@ -155,5 +155,13 @@ that commit, in run r22's checkout, wrote runs/signoff.csv::
 
     SIGNOFF PASS pcc: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-The commit that adds runs/signoff.csv is release 1.2. A clean checkout of
-commit 8ed2eec also passed ``make ci`` with an empty HOME (11 minutes).
+Release 1.2 is commit 0899e3d, which adds runs/signoff.csv and documents.
+``make signoff`` at 0899e3d, in the same checkout, found every stage and view
+up to date and reran only the sign-off script (28 minutes)::
+
+    signoff: SIGNOFF PASS pcc: 30 passed; not applicable: lock, frozen, levels, faults (exit 0)
+
+The project's scan shift, four-state reset, clock, idle power and floorplan
+checks passed, and the script ended ``SIGNOFF SCRIPT DONE``. A clean checkout
+of commit 8ed2eec passed ``make ci`` with an empty HOME (11 minutes). One
+``make signoff`` from a clean checkout of 0899e3d has not been run.
