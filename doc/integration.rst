@@ -10,8 +10,8 @@ the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
 This guide describes release 1.2 (commit 0899e3d), whose layout comes from
-run r22. Unless a figure names another run, it comes
-from run r22. The ``signoff`` command ends SIGNOFF PASS on the release; what
+run r22 and was built again by run r23 from a clean checkout, with the same
+figures. Unless a figure names another run, it comes from run r22. The ``signoff`` command ends SIGNOFF PASS on the release; what
 remains open is listed at the end.
 
 What you receive
@@ -300,9 +300,9 @@ Setup, hold, the clock tree (insertion, skew, clock-pin slew and port
 registers), the slew, capacitance and fanout limits, DRC, LVS, antenna rules
 and static IR drop are clean. DRC was run on the kit's main deck only.
 
-One ``make signoff`` from a clean checkout of the release commit has not been
-run yet: the release's layout comes from run r22, which ran every stage from
-a clean checkout of commit 87d8f6c and then, in the same checkout, the fanout
-stage that commit 9ee7c42 added (the README's Status section says how). The
-margins are small: setup +0.080 ns at slow, hold +0.021 ns at fast, and clock
+Run r23, one ``make signoff`` from a clean checkout of commit d56757c (which
+changes documents only against the release) with an empty build folder, built
+every stage and view again and ended SIGNOFF PASS. Its sign-off figures and
+the project's checks' figures equal run r22's, and so do the views (byte for
+byte) and the layout picture. The margins are small: setup +0.080 ns at slow, hold +0.021 ns at fast, and clock
 skew 0.554 ns at slow against 0.6 ns.

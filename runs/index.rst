@@ -31,6 +31,7 @@ r19  sign-off    -0.037    -0.044    +0.021     0         0         839,677     
 r20  ECO round   -0.459    -5.48     +0.017     0         0         n/a         r20_tree_detours_removed.rst
 r21  sign-off    -0.404    -7.57     +0.021     0         0         845,392     r21_eco_long_nets_release_1_1.rst
 r22  sign-off    +0.080    0.000     +0.021     0         0         854,200     r22_wide_adder_carry_trees.rst
+r23  sign-off    +0.080    0.000     +0.021     0         0         854,200     r23_clean_checkout_release.rst
 ===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -51,4 +52,6 @@ sign-off figures like r09's, each from one make signoff of a clean checkout.
 Run r20 stopped in its third ECO round; its figures are the ECO's reading of
 the extracted layout at the start of that round. Run r21's are sign-off
 figures like r19's. Run r22's are the sign-off's after its fanout stage,
-which ran in the same checkout on the fourth ECO round's database.
+which ran in the same checkout on the fourth ECO round's database. Run r23's are
+sign-off figures from one make signoff of a clean checkout of commit d56757c,
+fanout stage included, and equal run r22's.

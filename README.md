@@ -9,72 +9,59 @@ macro, `pcc`, on IHP SG13G2 at 117.5 MHz, with eight single-port SRAMs.
 
 ![Routed layout of release 1.2, run r22](runs/r22_final.png)
 
-Routed layout of release 1.2 (run r22) from its GDS: Metal1 to Metal5 and the
+Routed layout of release 1.2 (run r22; run r23's GDS gives the same picture
+byte for byte) from its GDS: Metal1 to Metal5 and the
 TopMetal1 supply stripes over the eight SRAMs (north row cross, coefficients
 and auto-spectrum; work banks below them at the west and east edges;
 reference and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-Release 1.2 is commit 0899e3d, and it is signed off: `make signoff` at that
-commit ended **SIGNOFF PASS** for `pcc` (30 passed; lock, frozen, levels and
-faults not applicable), the project's scan shift, four-state reset, clock,
-idle power and floorplan checks passed, and the script ended `SIGNOFF SCRIPT
-DONE`. `runs/signoff.csv` is recorded and `signoff/pending` is empty. Later
-commits change documents only. How the layout was made:
+Release 1.2 is commit 0899e3d, and it is signed off. Run r23 is one `make
+signoff` from a clean checkout of commit d56757c, which changes documents
+only against the release, at 8 threads with an empty build folder
+(323 minutes): it built every stage from the committed files, the
+views included, and ended **SIGNOFF PASS** for `pcc` (30 passed; lock,
+frozen, levels and faults not applicable). The project's scan shift,
+four-state reset, clock, idle power and floorplan checks passed, and the
+script ended `SIGNOFF SCRIPT DONE`. `runs/signoff.csv` (written by `signoff
+run --record` from run r22's layout) passed the command's record check in
+run r23, and `signoff/pending` is empty.
 
-- Run r22 is one `make signoff` from a clean checkout of commit 87d8f6c at 8
-  threads (158 minutes). It ran every stage through the fourth ECO round, and
-  its sign-off failed only on one clock net that drove 9 inputs against the
-  library's 8, on the committed views (still run r21's) and on the slack row
-  that no longer had anything under it.
-- Commit 9ee7c42 adds a fanout stage after the last ECO round.
-  `make signoff` at 9ee7c42, in the same checkout, ran only that stage, the
-  final stage, the views and the sign-off script: 27 checks passed, and only
-  the views and the pending row failed; the project's own checks passed.
-- Commit 8ed2eec adds run r22's views and empties the pending list, and
-  `signoff run signoff/pcc.toml --record` at that commit, in the same
-  checkout, ended SIGNOFF PASS (29 passed, record not applicable) and wrote
-  `runs/signoff.csv`.
-- Commit 0899e3d adds that file and documents, and `make signoff` at
-  0899e3d, in the same checkout, found every stage and view up to date and
-  reran only the sign-off script (28 minutes).
-
-No stage before the fanout stage has other inputs at 0899e3d than at 87d8f6c,
-and the stages repeat their results exactly at 8 threads (run r22 repeated a
-4-thread trial's figures through global route), but one `make signoff` from a
-clean checkout of the release has not been run yet. Every figure below is run
-r22's after the fanout stage unless the row names another run. Releases 1.1
-(commit 0722b17, run r21, setup -0.404 ns) and 1.0 (commit 19909f1, run r19)
-are superseded.
+Every stage figure that run r22's record gives came out the same in run
+r23, and so did the views, byte for byte. Run r22 built the release's layout
+first in one checkout over commits 87d8f6c to
+0899e3d (its record tells how). Every figure below is run r23's unless the
+row names another run. Releases 1.1 (commit 0722b17, run r21, setup
+-0.404 ns) and 1.0 (commit 19909f1, run r19) are superseded.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r22 sign-off bench, 9ee7c42 |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r22 sign-off bench, 9ee7c42 |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r22 bench and gatesim, 9ee7c42 |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r23 sign-off bench, d56757c |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r23 sign-off bench, d56757c |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r23 bench and gatesim, d56757c |
 | Echo suppression after convergence (model) | at least 15 dB | 17.0 dB, 18.0 dB with drift | model tests, 761393b |
-| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r22 sign-off, 9ee7c42 |
-| Setup at slow, routed | no negative slack | +0.080 ns | r22 sign-off, 9ee7c42 |
-| Hold, routed | no negative slack | +0.021 ns (fast) | r22 sign-off, 9ee7c42 |
-| Clock insertion delay, every corner | at most 2.7 ns | 2.401 ns at slow, 1.659 ns at typical, 1.222 ns at fast | r22 clock check, 9ee7c42 |
-| Clock skew, every corner | at most 0.6 ns | 0.554 ns at slow, 0.450 ns at typical, 0.386 ns at fast | r22 clock check, 9ee7c42 |
-| Clock-pin slew at typical | at most 150 ps | 68 ps | r22 sign-off, 9ee7c42 |
-| Port registers against the mean clock arrival | within 0.5 ns | 0.285 ns at slow | r22 sign-off, 9ee7c42 |
-| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.583 ns against 0.5952 ns and 61.41 fF against 64 fF | r22 sign-off, 9ee7c42 |
-| Starting utilization | 54% | 54.33% | r22 floorplan, 87d8f6c |
-| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r22 sign-off, 9ee7c42 |
-| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r22, 9ee7c42 |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r22 sign-off coverage, 9ee7c42 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r22 sign-off mutants, 9ee7c42 |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r22 scan check, 9ee7c42 |
-| Idle power against full load, at slow | at most 15% | 12.0% (3.11 mW against 25.84 mW of standard-cell power; 12.2% at typical) | r22 power check, 9ee7c42 |
-| Static IR drop | at most 3% per rail | 0.12% | r22 sign-off, 9ee7c42 |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r22 sign-off, 9ee7c42 |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r22 sign-off, 9ee7c42 |
+| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r23 sign-off, d56757c |
+| Setup at slow, routed | no negative slack | +0.080 ns | r23 sign-off, d56757c |
+| Hold, routed | no negative slack | +0.021 ns (fast) | r23 sign-off, d56757c |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.401 ns at slow, 1.659 ns at typical, 1.222 ns at fast | r23 clock check, d56757c |
+| Clock skew, every corner | at most 0.6 ns | 0.554 ns at slow, 0.450 ns at typical, 0.386 ns at fast | r23 clock check, d56757c |
+| Clock-pin slew at typical | at most 150 ps | 68 ps | r23 sign-off, d56757c |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.285 ns at slow | r23 sign-off, d56757c |
+| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.583 ns against 0.5952 ns and 61.41 fF against 64 fF | r23 sign-off, d56757c |
+| Starting utilization | 54% | 54.33% | r23 floorplan, d56757c |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r23 sign-off, d56757c |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r23, d56757c |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r23 sign-off coverage, d56757c |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r23 sign-off mutants, d56757c |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r23 scan check, d56757c |
+| Idle power against full load, at slow | at most 15% | 12.0% (3.11 mW against 25.84 mW of standard-cell power; 12.2% at typical) | r23 power check, d56757c |
+| Static IR drop | at most 3% per rail | 0.12% | r23 sign-off, d56757c |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r23 sign-off, d56757c |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r23 sign-off, d56757c |
 
 The planned size is the measured one, about 39,000 logic cells at
 RF_ENTRIES = 8 (37,882 until synthesis kept the carry trees of adders of 20
@@ -102,8 +89,6 @@ floorplan checks.
 
 ### Open
 
-- One `make signoff` from a clean checkout of the release, to show that its
-  figures come from its own commit in one run (see Status).
 - The tree stage still hangs more than eight loads on a clock buffer where a
   gate's far register groups are fed from the top of its tree; the fanout
   stage after the ECO mends it on the routed database (run r22's record).
@@ -170,8 +155,9 @@ project's own checks on the final netlist and database (scan shift, four-state
 reset, clock insertion and skew at every corner, idle against full-load
 power, floorplan). Its summary is `build/signoff-summary.txt`. This is a
 single flat level, so flat timing is the level's own. From a clean checkout
-it took 158 minutes on eight threads in run r22, views and four ECO rounds
-included.
+it took 323 minutes on eight threads in run r23, views, four ECO rounds and
+the sign-off script included (run r22 took 158 minutes on another machine;
+run r23's record gives the stage times).
 
 The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `grt` (global routing and repair), `route` (detailed routing and antenna
