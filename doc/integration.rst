@@ -52,14 +52,17 @@ model serves both modes, and the port drivers of the block's own constraints
 are left out, so that your drivers are not counted twice. The block's 5% cell
 and net derates are included.
 
-The models of release 1.1 were read once as a new user would: the kit's
-technology and cell LEF, the abstract LEF, the slow cell Liberty and the slow
-model loaded into OpenROAD without a warning, and a top with flip-flops on
-ref_valid, res_valid, cfg_req and cfg_ack linked and timed. With propagated
-clocks and no chip tree, the flip-flop to ref_valid path met setup by 9.00 ns
-and missed hold by 1.47 ns, because the block's registers take the clock
-2.9 ns after its pin at slow. Release 1.2's models were not read so. Your
-clock tree must therefore deliver the
+The models of release 1.2 were read once as a new user would, at the slow
+and fast corners (run r23's record): the kit's technology and cell LEF, the
+abstract LEF, the kit's cell Liberty and the block's model of the corner
+loaded into OpenROAD with no warning, and a top with flip-flops on
+ref_valid, rst_n, cfg_req, ref_ready, res_valid, res_i[0] and cfg_ack linked
+and timed. With propagated clocks and no chip tree, the flip-flop to
+ref_valid path met setup by 8.41 ns and missed hold by 0.95 ns at slow,
+because the block's registers take the clock about 2.2 ns after its pin.
+With the top's flip-flops clocked late by the block's mean arrival, every
+path met setup and hold at both corners, the least hold margin being 0.24 ns
+(cfg_ack at fast). Your clock tree must therefore deliver the
 clock to the block's pin early by the block's mean insertion delay (see
 Clocks), and the hold check then has the margin that the port budgets give.
 
@@ -83,8 +86,8 @@ Command               Result
 A single stage can be run by its name (``synth``, ``scan``, ``floorplan``,
 ``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco`` to ``eco4``,
 ``clock_fanout``, ``finish``). Each stage is rerun only when the content of its
-inputs has changed. A full run takes about 158 minutes on eight threads (run
-r22).
+inputs has changed. A full run at eight threads took 158 minutes in run r22 and
+323 minutes in run r23, on two machines of the same kind.
 
 Outline and layers
 ------------------

@@ -71,6 +71,43 @@ byte for byte. The command's figures (report.json) equal the values in
 runs/signoff.csv: setup +0.080213 ns, hold +0.021055 ns, cell area
 854,199.6 µm², power 40.75 mW at typical, 44,173 cells after synthesis.
 
+Reading the views as a new user
+-------------------------------
+
+After run r23, the committed views of release 1.2 (equal byte for byte to
+run r23's) were read once in a fresh OpenROAD session at each of the slow and
+fast corners, as a new user would: the kit's technology and cell LEF,
+``views/pcc.lef``, the kit's cell Liberty of the corner and
+``views/pcc_slow.lib`` or ``views/pcc_fast.lib``, with a top that puts the
+kit's flip-flops on ``ref_valid``, ``rst_n`` and ``cfg_req`` (into the
+block) and on ``ref_ready``, ``res_valid``, ``res_i[0]`` and ``cfg_ack``
+(out of it), with clk at 8.51 ns and cfg_clk at 20 ns, asynchronous to each
+other, and propagated. Both sessions loaded and linked with no warning and
+no error. The slacks in ns, first with no chip clock tree, then with the
+top's flip-flops given a clock latency equal to the block's mean arrival
+(2.206 ns on clk and 0.904 ns on cfg_clk at slow, 0.960 and 0.389 ns at
+fast), as the integration guide asks the chip's tree to do:
+
+========================  ==============  ==============  ==============  ==============
+Path                      Slow, no tree   Slow, matched   Fast, no tree   Fast, matched
+                          setup / hold    setup / hold    setup / hold    setup / hold
+========================  ==============  ==============  ==============  ==============
+flip-flop to ref_valid    8.41 / -0.95    6.20 / 1.25     8.53 / -0.44    7.57 / 0.52
+flip-flop to rst_n        5.58 / -1.22    3.37 / 0.99     7.41 / -0.57    6.45 / 0.39
+flip-flop to cfg_req      19.83 / 0.03    18.92 / 0.94    19.96 / -0.02   19.57 / 0.37
+ref_ready to flip-flop    4.13 / 4.00     6.34 / 1.80     6.73 / 1.64     7.69 / 0.68
+res_valid to flip-flop    4.35 / 3.75     6.56 / 1.55     6.82 / 1.54     7.78 / 0.58
+res_i[0] to flip-flop     4.15 / 4.00     6.36 / 1.79     6.72 / 1.66     7.68 / 0.70
+cfg_ack to flip-flop      18.30 / 1.48    19.20 / 0.57    19.29 / 0.63    19.67 / 0.24
+========================  ==============  ==============  ==============  ==============
+
+The hold misses without a chip tree are the block's own clock insertion,
+which the models include in their arcs; with the tree matched to the mean
+arrival every path meets setup and hold at both corners. The rst_n row is
+the recovery and removal check. The top and its script were kept outside
+the repository, since the reading is a one-time check and not a test of the
+views' scripts.
+
 What was not run
 ----------------
 
