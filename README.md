@@ -26,7 +26,11 @@ frozen, levels and faults not applicable). The project's scan shift,
 four-state reset, clock, idle power and floorplan checks passed, and the
 script ended `SIGNOFF SCRIPT DONE`. `runs/signoff.csv` (written by `signoff
 run --record` from run r22's layout) passed the command's record check in
-run r23, and `signoff/pending` is empty.
+run r23, and `signoff/pending` is empty. The release's committed LEF and
+Liberty models were then read once in a fresh OpenROAD session at slow and
+fast, as a chip team would, and a top's paths through the block's ports met
+setup and hold with the chip's clock matched to the block's mean insertion
+delay (run r23's record).
 
 Every stage figure that run r22's record gives came out the same in run
 r23, and so did the views, byte for byte. Run r22 built the release's layout
