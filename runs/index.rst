@@ -32,6 +32,7 @@ r20  ECO round   -0.459    -5.48     +0.017     0         0         n/a         
 r21  sign-off    -0.404    -7.57     +0.021     0         0         845,392     r21_eco_long_nets_release_1_1.rst
 r22  sign-off    +0.080    0.000     +0.021     0         0         854,200     r22_wide_adder_carry_trees.rst
 r23  sign-off    +0.080    0.000     +0.021     0         0         854,200     r23_clean_checkout_release.rst
+r24  sign-off    +0.017    0.000     +0.020     0         0         853,528     r24_tree_fanout_split_trial.rst
 ===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -54,4 +55,7 @@ the extracted layout at the start of that round. Run r21's are sign-off
 figures like r19's. Run r22's are the sign-off's after its fanout stage,
 which ran in the same checkout on the fourth ECO round's database. Run r23's are
 sign-off figures from one make signoff of a clean checkout of commit d56757c,
-fanout stage included, and equal run r22's.
+fanout stage included, and equal run r22's. Run r24's are sign-off figures
+from a side branch that splits tree nets at the tree stage, run from the tree
+stage on in a checkout with run r23's placement; it is a trial, not a
+release.
