@@ -16,6 +16,10 @@ c0af080):
   rounds at a margin of 20 in routing; six in the ECO stages, from the fourth
   at 40).
 
+The two flow commits are kept as runs/r24_tree_fanout_split.patch, written
+by ``git format-patch c0af080..4c55a9a`` on the branch, so that they can be
+applied with ``git am`` where the branch is not at hand.
+
 It is a trial and not a release: it ran in a checkout of the branch with run
 r23's build folder copied in, so that synthesis, scan, floorplan, supply grid
 and placement, whose inputs the branch does not change, were not rerun. make
