@@ -105,9 +105,15 @@ difference (table above), so the trial does not show that the split costs
 setup; it shows that this layout closes with less margin.
 
 The branch then took run r24's Liberty views (commit ed28a2f), and
-``signoff run signoff/pcc.toml --record`` was started on the same final
-database to write the branch's record; its verdict is not part of this
-record.
+``signoff run signoff/pcc.toml --record`` on the same final database, at that
+commit, wrote the branch's runs/signoff.csv (commit 41c21be)::
+
+    SIGNOFF PASS pcc: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Besides setup, hold, cell area, power and wire length, the record's counts of
+timed endpoints (24,062 against release 1.2's 24,067) and of endpoints under
+an exception (2,822 against 2,832) changed. Both counts pass their checks in
+both runs; the cause of the difference was not looked into.
 
 The layout picture of run r24's final GDS at 900 pixels
 (``scripts/gds_picture.py --width 900``) is runs/r24_final.png.
@@ -126,6 +132,7 @@ What was not run, and what it leaves
 
 This is not a ``make signoff`` from a clean checkout, so it cannot make a
 release. Release 1.2 (commit 0899e3d, run r23) stays the release, and main
-keeps its flow. To release the branch, its last commit needs its record
-committed and one ``make signoff`` from a clean checkout of that commit.
+keeps its flow. To release the branch, one ``make signoff`` from a clean
+checkout of its last commit (41c21be), which holds run r24's views and
+record, must end SIGNOFF PASS.
 DRC ran the kit's main deck only, as in every run since r07.

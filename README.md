@@ -100,8 +100,10 @@ floorplan checks.
   `trial/cts-fanout`, which also shares one antenna repair loop among the
   routing and ECO stages. Its layout passed every check except the
   committed views and record, which are release 1.2's, with better clock
-  figures (skew 0.488 ns at slow) but a setup margin of 0.017 ns. It ran
-  from run r23's placement, not from a clean checkout, and is not released.
+  figures (skew 0.488 ns at slow) but a setup margin of 0.017 ns; with its
+  own views and record committed on the branch, `signoff run --record`
+  ended SIGNOFF PASS. It ran from run r23's placement, not from a clean
+  checkout, and is not released.
 - Setup at slow holds with 0.080 ns and hold at fast with 0.021 ns, and the
   clock skew at slow is 0.554 ns against 0.6 ns: little margin is left for
   a change that moves the tree.
