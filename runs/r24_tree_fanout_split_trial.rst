@@ -113,7 +113,11 @@ commit, wrote the branch's runs/signoff.csv (commit 41c21be)::
 Besides setup, hold, cell area, power and wire length, the record's counts of
 timed endpoints (24,062 against release 1.2's 24,067) and of endpoints under
 an exception (2,822 against 2,832) changed. Both counts pass their checks in
-both runs; the cause of the difference was not looked into.
+both runs. The command's audit of the shift mode at slow tells why: the
+reset nets carry antenna diodes, whose inputs count as timed endpoints under
+the two reset exceptions of the shift constraints (the maximum delay from
+the reset ports and the false path for hold). Run r23's layout has 13 such
+diodes and run r24's 8; no other endpoint differs.
 
 The layout picture of run r24's final GDS at 900 pixels
 (``scripts/gds_picture.py --width 900``) is runs/r24_final.png.
