@@ -117,7 +117,8 @@ both runs. The command's audit of the shift mode at slow tells why: the
 reset nets carry antenna diodes, whose inputs count as timed endpoints under
 the two reset exceptions of the shift constraints (the maximum delay from
 the reset ports and the false path for hold). Run r23's layout has 13 such
-diodes and run r24's 8; no other endpoint differs.
+diodes and run r24's 8. No other timed endpoint of that audit differs, and
+the func mode's audit at slow gives the same counts in both runs.
 
 The layout picture of run r24's final GDS at 900 pixels
 (``scripts/gds_picture.py --width 900``) is runs/r24_final.png.
