@@ -526,8 +526,8 @@ Sizes and margins
 - Echo suppression: with a white reference, a four-tap echo and windows of 32
   blocks, the residual after convergence must lie at least 15 dB below the
   echo, with no drift and with a drift of 1/128 sample a block. The model
-  reaches about 17 dB and 18 dB. A floating-point model of the same
-  estimator gives the same 17 dB, so the limit is the estimate over 32
-  blocks, not the arithmetic. Longer windows suppress further. Without the
-  factor 2 in the update, or with a ramp that restarts at every update, the
-  model stays below 10 dB.
+  reaches about 17 dB in both cases. A floating-point model of the same
+  estimator gives the same 17 dB without drift, so the limit is the
+  estimate over 32 blocks, not the arithmetic. Longer windows suppress
+  further. Without the factor 2 in the update, or with a ramp that restarts
+  at every update, the model stays below 10 dB.

@@ -16,9 +16,9 @@ import pcc_model as m  # noqa: E402
 ROUND_TRIP_MAX_LSB = 64
 ROUND_TRIP_RMS_LSB = 16
 
-# Echo suppression after two 32-block windows, in dB. The model measures 17.0 dB without drift
-# and 18.0 dB with it, which is the variance limit of a 32-block estimate: the same estimator in
-# floating point gives the same figure within 0.1 dB.
+# Echo suppression after two 32-block windows, in dB, on a white reference. The model measures
+# 17.0 dB without drift and 17.0 dB with it, which is the variance limit of a 32-block estimate:
+# the same estimator in floating point gives the same figure without drift within 0.1 dB.
 SUPPRESSION_BOUND_DB = 15.0
 SUPPRESSION_BOUND_DRIFT_DB = 15.0
 # A variant counts as broken when it stays this far below the bound
@@ -176,7 +176,7 @@ def sinc_kernel(offset, half=64, beta=9.0):
 
 
 def delayed_echo(reference, drift_per_block, half=64):
-    """Echo of a band-limited reference whose delay grows by drift_per_block samples every block."""
+    """Echo of the reference whose delay grows by drift_per_block samples every block (windowed sinc, 128 taps)."""
     signal = reference[:, 0] + 1j * reference[:, 1]
     times = np.arange(len(signal))
     padded = np.concatenate([np.zeros(2 * half, complex), signal, np.zeros(2 * half, complex)])
@@ -193,16 +193,6 @@ def delayed_echo(reference, drift_per_block, half=64):
 def white_reference(seed, rms=500):
     noise = np.random.default_rng(seed).normal(0, rms, size=(BLOCKS * m.BLOCK, 2))
     return np.clip(np.round(noise), -2048, 2047).astype(np.int64)
-
-
-def band_limited_reference(seed, rms=400, band=0.45):
-    rng = np.random.default_rng(seed)
-    count = BLOCKS * m.BLOCK
-    spectrum = np.fft.fft(rng.normal(size=count) + 1j * rng.normal(size=count))
-    spectrum[np.abs(np.fft.fftfreq(count)) > band] = 0
-    signal = np.fft.ifft(spectrum)
-    signal *= rms / np.sqrt(np.mean(signal.real ** 2))
-    return gen_cases.to_samples(signal)
 
 
 def suppression(reference, composite, drift=0, **flags):
@@ -223,7 +213,7 @@ def white_case():
 
 @pytest.fixture(scope="module")
 def drift_case():
-    reference = band_limited_reference(8)
+    reference = white_reference(8)
     return reference, delayed_echo(reference, DRIFT_PER_BLOCK)
 
 
