@@ -24,7 +24,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth scan floorplan pdn place picture check_floorplan model unit fourstate bench early ci clean FORCE
+.PHONY: synth scan floorplan pdn place picture check_floorplan model unit fourstate clock_scale bench early ci clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/2_scan.odb
@@ -113,6 +113,10 @@ unit:
 fourstate:
 	tests/fourstate/run.sh
 
+# Capacitance scale of the clock tree check on small SPEF headers
+clock_scale:
+	tests/clock_check/run.sh
+
 # Testbench, coverage and mutants through sign-off
 bench:
 	signoff run signoff/pcc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -122,7 +126,7 @@ early: place
 	signoff run signoff/pcc.toml --early $(BUILD_DIR)/5_place.odb
 
 # Everything that runs on each landing
-ci: model unit fourstate bench place early check_floorplan
+ci: model unit fourstate clock_scale bench place early check_floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)

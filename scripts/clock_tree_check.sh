@@ -3,16 +3,18 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: scripts/clock_tree_check.sh [--placement | --global] [DB]" >&2
+  echo "usage: scripts/clock_tree_check.sh [--spef-dir DIR | --placement | --global] [DB]" >&2
   exit 2
 }
 
 # Read the options
 repo=$(cd "$(dirname "$0")/.." && pwd)
-parasitics=extract
+parasitics=signoff
+spef_dir=$repo/build/signoff/parasitics
 database=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --spef-dir) [ $# -gt 1 ] || usage; spef_dir=$2; shift ;;
     --placement) parasitics=placement ;;
     --global) parasitics=global ;;
     -h|--help) usage ;;
@@ -37,7 +39,7 @@ if [ ! -f "$database" ]; then
   fail "no database at $database"
 fi
 command -v openroad > /dev/null || fail "openroad is not on the path"
-if [ "$parasitics" != extract ]; then
+if [ "$parasitics" != signoff ]; then
   echo "clock_check: PARASITICS FROM A ${parasitics^^} ESTIMATE, NOT EXTRACTED, so this run is no sign-off"
 fi
 
@@ -50,7 +52,7 @@ for corner in slow typ fast; do
   rm -f "$log" "$table"
   echo "clock_check: $corner corner, $parasitics parasitics, log in $log"
   start=$(date +%s)
-  CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_PARASITICS=$parasitics CLOCK_DIR=$out \
+  CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_PARASITICS=$parasitics CLOCK_SPEF_DIR=$spef_dir CLOCK_DIR=$out \
     openroad -no_init -no_splash -exit -threads "$threads" -log "$log" "$repo/scripts/clock_tree_check.tcl" 2>&1 \
     | grep --line-buffered '^clock_check: '
   code=${PIPESTATUS[0]}
@@ -82,7 +84,11 @@ if [ -s "$summary" ]; then
   column -t -s $'\t' "$summary"
   echo
 fi
-echo "clock_check: $parasitics parasitics on $database"
+if [ "$parasitics" = signoff ]; then
+  echo "clock_check: parasitics from the sign-off SPEF files in $spef_dir, on $database"
+else
+  echo "clock_check: $parasitics parasitics on $database"
+fi
 if [ "$status" -eq 0 ]; then
   echo "CLOCKS PASS"
 else

@@ -13,25 +13,62 @@ proc setting {name default} {
 }
 
 # Pick the corner
-# The SRAM views are characterized at -55 C for the fast corner, the standard cells at -40 C.
+# The SRAM views are characterized at -55 C for the fast corner, the standard cells at -40 C. Each corner's
+# capacitance scale is the integration guide's (Parasitics), which sign-off applies through the SPEF's C_UNIT.
 set corner [setting CLOCK_CORNER ""]
-set suffixes {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ {typ_1p20V_25C typ_1p20V_25C 1.00}
+  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
-if {![dict exists $suffixes $corner]} {
+if {![dict exists $corners $corner]} {
   fail "CLOCK_CORNER must be slow, typ or fast, not '$corner'"
 }
-lassign [dict get $suffixes $corner] cell_suffix sram_suffix
-set parasitics [setting CLOCK_PARASITICS extract]
-if {$parasitics ni {extract global placement}} {
-  fail "CLOCK_PARASITICS must be extract, global or placement, not '$parasitics'"
+lassign [dict get $corners $corner] cell_suffix sram_suffix scale
+set parasitics [setting CLOCK_PARASITICS signoff]
+if {$parasitics ni {signoff global placement}} {
+  fail "CLOCK_PARASITICS must be signoff, global or placement, not '$parasitics'"
 }
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram_dir [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 set out [file normalize [setting CLOCK_DIR $repo/build/clock_check]]
 file mkdir $out
+
+# Check the capacitance scale of the sign-off SPEF
+# The header's C_UNIT carries the corner's scale on the extracted capacitance, so it must be the corner's.
+if {$parasitics eq "signoff"} {
+  set spef_dir [file normalize [setting CLOCK_SPEF_DIR $repo/build/signoff/parasitics]]
+  set spef $spef_dir/$cell_suffix.spef
+  if {![file isfile $spef]} {
+    fail "no sign-off SPEF at $spef"
+  }
+  set handle [open $spef]
+  set unit ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit_name]} {
+      set unit [list $value [string toupper $unit_name]]
+      break
+    }
+    if {[string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  close $handle
+  if {$unit eq ""} {
+    fail "no *C_UNIT line in the header of $spef"
+  }
+  lassign $unit value unit_name
+  if {![string is double -strict $value] || ![dict exists {PF 1.0 FF 0.001} $unit_name]} {
+    fail "unreadable *C_UNIT '$value $unit_name' in $spef"
+  }
+  set applied [format %.4g [expr {$value * [dict get {PF 1.0 FF 0.001} $unit_name]}]]
+  puts "clock_check: $corner, parasitics from [file tail $spef], capacitance times $applied (*C_UNIT $value $unit_name)"
+  if {abs($applied - $scale) > 1e-6} {
+    fail "the sign-off SPEF of $corner scales capacitance by $applied, not by the corner's $scale"
+  }
+} else {
+  set applied 1
+}
 
 # Read the database
 set database [file normalize [setting CLOCK_DB $repo/build/pcc/6_final.odb]]
@@ -64,24 +101,11 @@ foreach library $libraries {
 puts "clock_check: $corner, read [llength $libraries] Liberty files"
 
 # Annotate parasitics
-if {$parasitics eq "extract"} {
+if {$parasitics eq "signoff"} {
   if {![design_is_routed]} {
-    fail "$database is not routed, so it cannot be extracted"
+    fail "$database is not routed"
   }
-  set rules $platform/rcx_patterns.rules
-  if {![file isfile $rules]} {
-    fail "no extraction rules at $rules"
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-
-  # Pass the parasitics through SPEF
-  # Extraction fills the database only, and timing sees the parasitics once they are read back.
-  set spef $out/pcc_$corner.spef
-  write_spef $spef
   read_spef $spef
-  file delete $spef
-  puts "clock_check: $corner, parasitics extracted with [file tail $rules]"
 } else {
   source $platform/setRC.tcl
   if {$parasitics eq "global"} {
@@ -90,7 +114,7 @@ if {$parasitics eq "extract"} {
     estimate_parasitics -placement
   }
   for {set line 0} {$line < 3} {incr line} {
-    puts "clock_check: $corner, PARASITICS FROM A [string toupper $parasitics] ESTIMATE, NOT EXTRACTED"
+    puts "clock_check: $corner, PARASITICS FROM A [string toupper $parasitics] ESTIMATE AT NOMINAL CAPACITANCE, NOT THE CORNER'S $scale"
   }
 }
 
@@ -320,25 +344,30 @@ foreach clock [lsort [lmap item [sta::all_clocks] {sta::get_name $item}]] {
     puts [format "clock_check: %s, %s: %d %s clock pins arrive from %s to %s ns" $corner $clock \
       [dict get $counts $kind] [dict get {flop flip-flop sram SRAM} $kind] [ns $time] [ns [dict get $last $kind]]]
   }
-  lappend rows [list $corner $clock [dict get $counts flop] [dict get $counts sram] [ns $earliest] [ns $latest] \
-    [ns [expr {$latest - $earliest}]] $verdict $earliest_pin $latest_pin]
+
+  # Take the mean arrival as the constraints' port budgets take it
+  # The signoff command's SDC helper averages the registers' arrivals without the SRAMs.
+  set mean [format %.3f [mean_clock_arrival $clock]]
+  lappend rows [list $corner $clock [dict get $counts flop] [dict get $counts sram] $mean [ns $earliest] \
+    [ns $latest] [ns [expr {$latest - $earliest}]] $verdict $earliest_pin $latest_pin]
 }
 
 # Write the table
-set header {corner clock flops SRAMs earliest_ns insertion_ns skew_ns result parasitics earliest_sink latest_sink}
+set header {corner clock flops SRAMs mean_ns earliest_ns insertion_ns skew_ns result parasitics c_scale earliest_sink
+  latest_sink}
 set handle [open $out/$corner.table w]
 puts $handle [join $header \t]
 foreach row $rows {
-  puts $handle [join [linsert $row 8 $parasitics] \t]
+  puts $handle [join [linsert $row 9 $parasitics $applied] \t]
 }
 close $handle
-puts "clock_check: $corner, limits: insertion $max_insertion ns, skew $max_skew ns, parasitics: $parasitics"
-puts [format "%-6s %-8s %6s %6s %9s %9s %7s %-6s %s" corner clock flops SRAMs earliest insertion skew result \
-  "earliest and latest sink"]
+puts "clock_check: $corner, limits: insertion $max_insertion ns, skew $max_skew ns, parasitics: $parasitics, capacitance times $applied"
+puts [format "%-6s %-8s %6s %6s %7s %9s %9s %7s %-6s %s" corner clock flops SRAMs mean earliest insertion skew \
+  result "earliest and latest sink"]
 foreach row $rows {
-  lassign $row corner_name clock flop_count sram_count earliest insertion skew verdict earliest_pin latest_pin
-  puts [format "%-6s %-8s %6d %6d %9s %9s %7s %-6s %s, %s" $corner_name $clock $flop_count $sram_count $earliest \
-    $insertion $skew $verdict $earliest_pin $latest_pin]
+  lassign $row corner_name clock flop_count sram_count mean earliest insertion skew verdict earliest_pin latest_pin
+  puts [format "%-6s %-8s %6d %6d %7s %9s %9s %7s %-6s %s, %s" $corner_name $clock $flop_count $sram_count $mean \
+    $earliest $insertion $skew $verdict $earliest_pin $latest_pin]
 }
 puts "clock_check: $corner $result"
 if {$result ne "PASS"} {

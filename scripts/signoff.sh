@@ -53,10 +53,10 @@ case "$verdict" in
 esac
 
 # Run the project's own checks
-# The power check takes its wires from the slow and typical SPEF files that the signoff run extracted.
+# The clock and power checks take their wires from the SPEF files that the signoff run extracted.
 own_check scan_shift_sim tests/scan/run.sh $build/6_final.v
 own_check fourstate_reset tests/fourstate/run.sh $build/6_final.v
-own_check clock_insertion_skew scripts/clock_tree_check.sh $build/6_final.odb
+own_check clock_insertion_skew scripts/clock_tree_check.sh --spef-dir build/signoff/parasitics $build/6_final.odb
 own_check idle_power_ratio tests/power/run.sh $build/6_final.v build/signoff/parasitics/slow_1p08V_125C.spef \
   build/signoff/parasitics/typ_1p20V_25C.spef
 own_check floorplan python3 scripts/check_floorplan.py --build $build
