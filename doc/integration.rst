@@ -148,7 +148,8 @@ enables come from the block's own logic: the gates open for the units that
 work on a block, for the register bank during an access, for the stream
 buffers while samples arrive, and for each SRAM on an access. You drive no
 enable. scan_en opens every gate. Both clocks must run while their resets
-are asserted, so that the gated registers are cleared.
+are asserted, so that the gated registers are cleared. Outside reset, you may
+stop cfg_clk while no access is in flight (cfg_req and cfg_ack low).
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, so your clock tree must deliver the clock at the pins of

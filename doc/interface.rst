@@ -74,19 +74,27 @@ ref_ready is low:
   b-1 has read the half of the reference memory that block b will use, so the
   reference can lead the composite by up to one block.
 
+At the sustained rate, the second condition holds the first sample of each
+reference block for about 230 cycles. The reference source must keep its
+samples meanwhile and deliver them faster than the sustained rate once
+ref_ready rises, or it falls further behind the composite with every block.
+
 cmp_ready is low:
 
 - during a core reset and the initialization pass after it;
 - for a sample of composite block b (b ≥ 2) until block b-2 has been
   processed;
-- while the residual buffer is full because res_ready is held low.
+- for a sample that releases a residual, while two or more released residuals
+  have not yet been taken from res_*, for example while res_ready is held low.
+  A residual counts from its release, and can be offered on res_* five cycles
+  later.
 
 If the composite port holds a sample back because the residual that it would
 release is not computed yet, while the reference stream has not completed the
-block after that residual's block, the sticky LATE_REF status bit is set. The
-composite-to-residual delay is then no longer constant, but no sample is lost.
-Residual samples already queued are offered on res_* whatever happens at the
-inputs.
+block after that residual's block, the sticky LATE_REF status bit is set, in
+every cycle in which this holds. The composite-to-residual delay is then no
+longer constant, but no sample is lost. Residual samples already queued are
+offered on res_* whatever happens at the inputs.
 
 Register port
 -------------
@@ -118,12 +126,14 @@ the staged registers take effect only through COMMIT.
 Address  Name          Access  Reset  Contents
 =======  ============  ======  =====  ==================================================================
 0x00     STATUS        RO      -      bit 0 CORE_RESET: the core is in reset; bit 1 BUSY: an access is
-                                      in flight in the core
+                                      in flight in the core (0 once its acknowledge has risen, unless a
+                                      configuration reset left an older access there)
 0x01     CORE_STATUS   RO/W1C  0      bit 0 INIT_DONE; bit 1 LATE_REF (sticky, write 1 to clear); bit 2
                                       PARAMS_PENDING; bit 3 WINDOW_PENDING; bit 4 COPY_PENDING; bit 5
                                       ADAPTING; bit 6 COEF_ERR (sticky, write 1 to clear)
 0x02     COMMIT        WO      -      bit 0 PARAMS (Doppler, rate, drift); bit 1 COPY (host coefficients
-                                      and ramp load); bit 2 WINDOW (adaptation, window, shift, floor)
+                                      and ramp load); bit 2 WINDOW (adaptation, window, shift, floor);
+                                      reads 0
 0x04     DOPPLER       RW      0      staged NCO frequency, signed, 2^32 is one turn per sample
 0x05     RATE          RW      0      staged frequency step per reference block, signed
 0x06     DRIFT         RW      0      staged ramp step per block, signed, samples in 9.23
@@ -132,9 +142,11 @@ Address  Name          Access  Reset  Contents
 0x09     WINDOW        RW      0      bits 15:0: staged window length N - 1, in blocks
 0x0A     SHIFT         RW      0      bits 3:0: staged accumulation shift
 0x0B     FLOOR         RW      0      staged auto-spectrum floor, unsigned
-0x0C     COMMIT_BLOCK  RO      0      block B at which the last PARAMS or COPY commit took effect
+0x0C     COMMIT_BLOCK  RO      0      block B at which the last PARAMS or COPY commit took effect, a
+                                      COPY refused with COEF_ERR included
 0x0D     WINDOW_BLOCK  RO      0      block at which the last WINDOW commit took effect
-0x0E     RAMP          RO      0      ramp phase τ of the next block to be processed
+0x0E     RAMP          RO      0      ramp phase τ that the drift gives the next block to be processed,
+                                      before the ramp load of a pending copy
 0x0F     BLOCK         RO      0      number of blocks processed since the core reset
 0x10     COEF_INDEX    RW      0      bits 8:0: bin of the next COEF_DATA access
 0x11     COEF_DATA     RW      -      read: coefficient W of bin COEF_INDEX (I in 15:0, Q in 31:16);
@@ -257,8 +269,9 @@ mbist_sel values 0 to 7 select u_mem_ref, u_mem_cmp,
 u_mem_work0, u_mem_work1, u_mem_coef, u_mem_cross, u_mem_auto and
 u_mem_twiddle. A write (mbist_we high) stores mbist_wdata at mbist_addr; bits
 above a memory's width or depth are ignored. A read returns the word on
-mbist_rdata four cycles after the cycle in which mbist_addr was presented,
-with unused upper bits 0, and mbist_rdata holds it until the next read.
+mbist_rdata at the third rising edge of clk after the edge that samples
+mbist_addr, with unused upper bits 0, and mbist_rdata holds it until the next
+read.
 
 Scan
 ----

@@ -191,8 +191,8 @@ the ramp load are not made and COEF_ERR is set.
 
 The auto-spectrum memory is not cleared by a reset, and a copy takes whatever
 it holds, so the host must write every bin before the first copy. After
-adaptation has run, the memory holds auto-spectrum values until the host
-writes the bins again.
+adaptation has run, the word of each bin holds that bin's auto-spectrum until
+the host writes the bins again.
 
 Ramp phase
 ~~~~~~~~~~
@@ -313,7 +313,7 @@ u_mem_work1    RM_IHPSG13_1P_256x64_c2_bm_bist   work bank B
 u_mem_coef     RM_IHPSG13_1P_512x32_c2_bm_bist   coefficients W, by bin
 u_mem_cross    RM_IHPSG13_1P_512x64_c2_bm_bist   cross-spectrum, by bin
 u_mem_auto     RM_IHPSG13_1P_512x32_c2_bm_bist   auto-spectrum, or host coefficients
-u_mem_twiddle  RM_IHPSG13_1P_256x32_c2_bm_bist   twiddles TW[0 .. 255]
+u_mem_twiddle  RM_IHPSG13_1P_256x32_c2_bm_bist   twiddles, TW[m] in word m
 =============  ================================  =====================================
 
 Reference block b lives in half b mod 2 of u_mem_ref (words 128·(b mod 2) to
