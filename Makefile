@@ -154,7 +154,7 @@ clock_fanout: $(BUILD_DIR)/5_8_clock_fanout.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/cts.inputs.sha: $(BUILD_DIR)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_place.odb,$(THREADS))
+	$(call stamp,flow/cts.tcl flow/fanout.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_place.odb,$(THREADS))
 
 $(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/5_1_cts.odb FORCE
 	$(call stamp,flow/grt.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_1_cts.odb,$(THREADS))
@@ -175,7 +175,7 @@ $(BUILD_DIR)/eco4.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco3/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/clock_fanout.inputs.sha: $(BUILD_DIR)/eco4/5_4_eco.odb FORCE
-	$(call stamp,flow/clock_fanout.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco4/5_4_eco.odb,$(THREADS))
+	$(call stamp,flow/clock_fanout.tcl flow/fanout.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco4/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_8_clock_fanout.odb FORCE
 	$(call stamp,flow/finish.tcl $(BUILD_DIR)/5_8_clock_fanout.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))

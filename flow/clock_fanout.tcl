@@ -2,9 +2,10 @@
 # The cell library allows a fanout of 8. Repair of slew, capacitance and fanout leaves clock nets alone, and
 # so did the ECO's own count, while sign-off counts them: in run r22 the tree stage had hung seven spread
 # buffers of a far register group on a builder buffer that already drove two, and that net reached sign-off
-# at a fanout of 9. Each net over the limit gets a copy of its driving buffer, on the same input net and
-# placed beside it, and the copy takes the loads on the far side of the split. The stage fails on a net that
-# a buffer does not drive, and on an input net that the copy would take over the limit.
+# at a fanout of 9; the tree stage now splits its own nets the same way before it balances them. Each net
+# over the limit gets a copy of its driving buffer (flow/fanout.tcl), on the same input net and placed beside
+# it, and the copy takes the loads on the far side of the split. The stage fails on a net that a buffer does
+# not drive, and on an input net that the copy would take over the limit.
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 read_db $build/eco4/5_4_eco.odb
@@ -19,25 +20,7 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Antenna diodes are no fanout, as sign-off counts
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source flow/fanout.tcl
 
 # Find the nets over the limit
 set over {}
@@ -69,57 +52,8 @@ global_route -start_incremental
 set touched {}
 set index 0
 foreach net $over {
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    error "clock_fanout: [$net getName] has no driving pin"
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} {
-    error "clock_fanout: [$net getName] is driven by [$inst getName] ([$master getName]), not a buffer"
-  }
-  set input_net [[$inst findITerm A] getNet]
-  if {[llength [net_loads $input_net]] + 1 > $limit} {
-    error "clock_fanout: a copy of [$inst getName] would take [$input_net getName] over $limit inputs"
-  }
-  # Split the loads along the axis on which they spread most, and give the copy the half further from the
-  # driver on that axis
-  lassign [$inst getLocation] dx dy
-  set loads {}
-  foreach iterm [net_loads $net] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set origin [expr {$axis == 1 ? $dx : $dy}]
-  set loads [lsort -real -index $axis $loads]
-  set mean [expr {([tcl::mathfunc::max {*}[lmap load $loads {lindex $load $axis}]] + \
-    [tcl::mathfunc::min {*}[lmap load $loads {lindex $load $axis}]]) / 2.0}]
-  if {$mean < $origin} {
-    set loads [lreverse $loads]
-  }
-  set moved [lrange $loads [expr {[llength $loads] / 2 + 1}] end]
-  # Place the copy on the driver's spot, for the legalizer to move beside it
-  set copy [odb::dbInst_create $block $master fanoutcopy_$index]
-  $copy setLocation $dx $dy
-  $copy setOrient [$inst getOrient]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect $input_net
-  set new_net [odb::dbNet_create $block [$net getName]_split$index]
-  $new_net setSigType [$net getSigType]
-  [$copy findITerm X] connect $new_net
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  puts [format "clock_fanout: %s (%s, %d inputs) split by %s: %d inputs to %s on %s" [$net getName] \
-    [$inst getName] [expr {[llength $loads]}] [expr {$axis == 1 ? "x" : "y"}] [llength $moved] \
-    [$copy getName] [$new_net getName]]
+  set new_net [split_fanout $net fanoutcopy_$index clock_fanout $limit]
+  set input_net [[[[net_driver $net] getInst] findITerm A] getNet]
   foreach changed [list $net $new_net $input_net] {
     dict set touched [$changed getName] $changed
   }

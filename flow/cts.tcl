@@ -595,6 +595,23 @@ foreach {name far} $splits {
 }
 estimate_parasitics -placement
 puts "cts: added $spread buffers to clock nets whose registers lie far from their driver"
+
+# Split tree nets over the fanout limit
+# The cell library allows a fanout of 8, and repair of slew, capacitance and fanout leaves clock nets alone.
+# A spread group's buffer hangs on the top of its tree, and in runs r22 and r23 seven of them landed on a
+# builder buffer that already drove two. Each tree net over the limit gets a copy of its driving buffer
+# beside it (flow/fanout.tcl) before the branches are balanced, so that balancing sees the copy's delay.
+source flow/fanout.tcl
+set copies 0
+foreach output [tree_outputs {^(clkbuf|gatebuf|splitbuf|spreadbuf|rowbuf)_}] {
+  set net [$output getNet]
+  if {[llength [net_loads $net]] > 8} {
+    split_fanout $net treecopy_$copies cts 8
+    incr copies
+  }
+}
+estimate_parasitics -placement
+puts "cts: copied $copies tree buffers to split nets over a fanout of 8"
 report_arrivals "gates buffered"
 
 # Balance the branches
