@@ -160,22 +160,22 @@ $(BUILD_DIR)/grt.inputs.sha: $(BUILD_DIR)/5_1_cts.odb FORCE
 	$(call stamp,flow/grt.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_1_cts.odb,$(THREADS))
 
 $(BUILD_DIR)/route.inputs.sha: $(BUILD_DIR)/5_2_grt.odb FORCE
-	$(call stamp,flow/route.tcl $(BUILD_DIR)/5_2_grt.odb,$(THREADS))
+	$(call stamp,flow/route.tcl flow/antenna.tcl $(BUILD_DIR)/5_2_grt.odb,$(THREADS))
 
 $(BUILD_DIR)/eco.inputs.sha: $(BUILD_DIR)/5_3_route.odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(THREADS))
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_3_route.odb,$(THREADS))
 
 $(BUILD_DIR)/eco2.inputs.sha: $(BUILD_DIR)/5_4_eco.odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_4_eco.odb,$(THREADS))
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/eco3.inputs.sha: $(BUILD_DIR)/eco2/5_4_eco.odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco2/5_4_eco.odb,$(THREADS))
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco2/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/eco4.inputs.sha: $(BUILD_DIR)/eco3/5_4_eco.odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco3/5_4_eco.odb,$(THREADS))
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco3/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/clock_fanout.inputs.sha: $(BUILD_DIR)/eco4/5_4_eco.odb FORCE
-	$(call stamp,flow/clock_fanout.tcl flow/fanout.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco4/5_4_eco.odb,$(THREADS))
+	$(call stamp,flow/clock_fanout.tcl flow/fanout.tcl flow/antenna.tcl flow/timing.tcl constraints/pcc_func.sdc $(BUILD_DIR)/eco4/5_4_eco.odb,$(THREADS))
 
 $(BUILD_DIR)/finish.inputs.sha: $(BUILD_DIR)/5_8_clock_fanout.odb FORCE
 	$(call stamp,flow/finish.tcl $(BUILD_DIR)/5_8_clock_fanout.odb,$(PLATFORM_DIR) $(SRAM_DIR) $(SRAMS))

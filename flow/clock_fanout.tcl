@@ -92,25 +92,10 @@ global_connect
 check_placement
 detailed_route -output_drc $build/reports/5_8_clock_fanout_drc.rpt -verbose 1
 
-# Repair antennas, as the timing ECO does
-set antennas [check_antennas]
-set round 0
-while {$antennas > 0 && $round < 6} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {$round < 3 ? 20 : 40}]
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  detailed_route -output_drc $build/reports/5_8_clock_fanout_drc.rpt -verbose 1
-  set antennas [check_antennas]
-  incr round
-}
-set markers 0
-if {[file exists $build/reports/5_8_clock_fanout_drc.rpt]} {
-  set handle [open $build/reports/5_8_clock_fanout_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+# Repair antennas in up to six rounds, as the timing ECO does
+source flow/antenna.tcl
+lassign [repair_antenna_rounds $build/reports/5_8_clock_fanout_drc.rpt 6] antennas round
+set markers [route_markers $build/reports/5_8_clock_fanout_drc.rpt]
 
 # Count again
 set left 0

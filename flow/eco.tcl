@@ -157,28 +157,10 @@ check_placement
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
 write_db $build/5_4_eco_droute.odb
 
-# Repair antennas left after detailed routing
-# The diodes need free sites, so fill comes out first and goes back in after the repair. Each round's
-# rerouting can make a new violation (run r11 went from 45 to 2, 1 and 2 in three rounds), so up to six
-# rounds run, and from the fourth on with a wider margin.
-set antennas [check_antennas]
-set round 0
-while {$antennas > 0 && $round < 6} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {$round < 3 ? 20 : 40}]
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
-  set antennas [check_antennas]
-  incr round
-}
-set markers 0
-if {[file exists $build/reports/5_4_eco_drc.rpt]} {
-  set handle [open $build/reports/5_4_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+# Repair antennas left after detailed routing, in up to six rounds
+source flow/antenna.tcl
+lassign [repair_antenna_rounds $build/reports/5_4_eco_drc.rpt 6] antennas round
+set markers [route_markers $build/reports/5_4_eco_drc.rpt]
 puts "eco: $markers routing violations, $antennas antenna violations after the ECO"
 write_db $build/5_4_eco.odb
 estimate_parasitics -global_routing

@@ -18,27 +18,10 @@ set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 write_db $build/5_3_droute.odb
 
-# Repair antennas left after detailed routing
-# The diodes need free sites, so fill comes out first and goes back in after the repair.
-set antennas [check_antennas]
-set round 0
-while {$antennas > 0 && $round < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  detailed_route -output_drc $build/reports/5_3_route_drc.rpt -verbose 1
-  set antennas [check_antennas]
-  incr round
-}
-
-set markers 0
-if {[file exists $build/reports/5_3_route_drc.rpt]} {
-  set handle [open $build/reports/5_3_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+# Repair antennas left after detailed routing, in up to three rounds
+source flow/antenna.tcl
+lassign [repair_antenna_rounds $build/reports/5_3_route_drc.rpt 3] antennas round
+set markers [route_markers $build/reports/5_3_route_drc.rpt]
 puts [format "route: detailed route took %.1f minutes, %d violations, %d antenna violations after %d repair rounds" \
   $minutes $markers $antennas $round]
 write_db $build/5_3_route.odb
