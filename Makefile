@@ -195,11 +195,14 @@ $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/route.inputs.sha
 	$(OPENROAD) -log $(LOGS)/5_3_route.log flow/route.tcl > $(LOGS)/5_3_route.out 2>&1 || { tail -20 $(LOGS)/5_3_route.out; exit 1; }
 	@grep '^route:' $(LOGS)/5_3_route.log
 
+# A round with nothing to repair copies its input database, and the copy keeps the input's date in whole
+# seconds, which can be older than the stage's stamp, so each output is touched.
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/eco.inputs.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl > $(LOGS)/5_4_extract.out 2>&1 || { tail -20 $(LOGS)/5_4_extract.out; exit 1; }
 	$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl > $(LOGS)/5_4_eco.out 2>&1 || { tail -20 $(LOGS)/5_4_eco.out; exit 1; }
 	@grep '^eco:' $(LOGS)/5_4_eco.log
+	@touch $@
 
 # Later ECO rounds: extraction and the same ECO script on the previous round's database, in a folder of its
 # own under build/pcc, with logs named by the round's number
@@ -210,6 +213,7 @@ cp $(2) $(BUILD_DIR)/$(1)/5_3_route.odb
 BUILD_DIR=$(BUILD_DIR)/$(1) $(OPENROAD) -log $(LOGS)/$(3)_extract.log flow/extract.tcl > $(LOGS)/$(3)_extract.out 2>&1 || { tail -20 $(LOGS)/$(3)_extract.out; exit 1; }
 BUILD_DIR=$(BUILD_DIR)/$(1) $(OPENROAD) -log $(LOGS)/$(3)_eco.log flow/eco.tcl > $(LOGS)/$(3)_eco.out 2>&1 || { tail -20 $(LOGS)/$(3)_eco.out; exit 1; }
 @grep '^eco:' $(LOGS)/$(3)_eco.log
+@touch $(BUILD_DIR)/$(1)/5_4_eco.odb
 endef
 
 # Second ECO round, in build/pcc/eco2
@@ -235,6 +239,7 @@ $(BUILD_DIR)/5_8_clock_fanout.odb: $(BUILD_DIR)/clock_fanout.inputs.sha
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD) -log $(LOGS)/5_8_clock_fanout.log flow/clock_fanout.tcl > $(LOGS)/5_8_clock_fanout.out 2>&1 || { tail -20 $(LOGS)/5_8_clock_fanout.out; exit 1; }
 	@grep '^clock_fanout:' $(LOGS)/5_8_clock_fanout.log
+	@touch $@
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.inputs.sha
 	@mkdir -p $(LOGS)
