@@ -9,10 +9,10 @@ need to place it in the modem chip. The ports and registers are described in
 the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
-This guide describes release 1.2 (commit 0899e3d), whose layout comes from
-run r22 and was built again by run r23 from a clean checkout, with the same
-figures. Unless a figure names another run, it comes from run r22. The ``signoff`` command ends SIGNOFF PASS on the release; what
-remains open is listed at the end.
+This guide describes release 1.3 (commit dd86cfb), whose layout and figures
+come from run r26. Unless a figure names another run, it comes from run r26.
+The ``signoff`` command ends SIGNOFF PASS on the release. What remains open
+is listed at the end.
 
 What you receive
 ----------------
@@ -53,7 +53,9 @@ are left out, so that your drivers are not counted twice. The block's 5% cell
 and net derates are included.
 
 The models of release 1.2 were read once as a new user would, at the slow
-and fast corners (run r23's record): the kit's technology and cell LEF, the
+and fast corners (run r23's record). Release 1.3 has the same abstract LEF
+and the same model pins, but its models have not been read this way. For
+release 1.2, the kit's technology and cell LEF, the
 abstract LEF, the kit's cell Liberty and the block's model of the corner
 loaded into OpenROAD with no warning, and a top with flip-flops on
 ref_valid, rst_n, cfg_req, ref_ready, res_valid, res_i[0] and cfg_ack linked
@@ -86,8 +88,9 @@ Command               Result
 A single stage can be run by its name (``synth``, ``scan``, ``floorplan``,
 ``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco`` to ``eco4``,
 ``clock_fanout``, ``finish``). Each stage is rerun only when the content of its
-inputs has changed. A full run at eight threads took 158 minutes in run r22 and
-323 minutes in run r23, on two machines of the same kind.
+inputs has changed. At eight threads, the stages from synthesis to the views
+took 79 minutes in run r26 and the sign-off 26 minutes. Run r23 took 323
+minutes for the whole on another machine of the same kind.
 
 Outline and layers
 ------------------
@@ -120,7 +123,8 @@ On the south edge, scan_out, scan_en, test_mode, rst_n, mbist_we and 19 bits
 of mbist_wdata are on Metal4, and every other pin is on Metal2. The south
 pins face the street between the reference and composite SRAMs, where the
 clocks also enter. The pin positions are read from run r22's final database,
-and the LEF gives each pin's exact place.
+which has the same abstract LEF as release 1.3, and the LEF gives each pin's
+exact place.
 
 Supply
 ------
@@ -134,8 +138,8 @@ block, the stripes feed the Metal1 cell rails through via stacks and the SRAM
 supply pins through Metal5.
 
 The static IR drop of the block alone, with ideal supplies on its TopMetal1
-pins, is at most 0.12% (1.39 mV) of 1.2 V at the workload's power (40.8 mW at
-typical), in run r22's sign-off. The budget of
+pins, is at most 0.12% (1.46 mV) of 1.2 V at the workload's power (40.7 mW at
+typical), in run r26's sign-off. The budget of
 3% covers the drop in your grid as well, so your share is the rest of it.
 
 Clocks
@@ -143,7 +147,7 @@ Clocks
 
 clk and cfg_clk are asynchronous to each other. Each enters on the south
 edge and is buffered inside the block to its registers and SRAMs. Clock gates
-are integrated gating cells (sg13g2_slgcp_1, 165 instances in run r22), whose
+are integrated gating cells (sg13g2_slgcp_1, 165 instances), whose
 enables come from the block's own logic: the gates open for the units that
 work on a block, for the register bank during an access, for the stream
 buffers while samples arrive, and for each SRAM on an access. You drive no
@@ -159,21 +163,23 @@ the block's clock pin as a sink whose insertion delay is the mean arrival.
 =========  =======  =================  ===============  ===============  ========
 Corner     Clock    Mean arrival (ns)  Earliest (ns)    Latest (ns)      Skew (ns)
 =========  =======  =================  ===============  ===============  ========
-slow       clk      2.206              1.848            2.401            0.554
-slow       cfg_clk  0.904              0.860            0.921            0.061
-typical    clk      1.417              1.209            1.659            0.450
-typical    cfg_clk  0.577              0.554            0.600            0.046
-fast       clk      0.960              0.836            1.222            0.386
-fast       cfg_clk  0.389              0.381            0.409            0.028
+slow       clk      2.218              1.908            2.414            0.506
+slow       cfg_clk  0.910              0.881            0.941            0.060
+typical    clk      1.420              1.219            1.575            0.356
+typical    cfg_clk  0.580              0.559            0.604            0.045
+fast       clk      0.960              0.819            1.075            0.256
+fast       cfg_clk  0.391              0.379            0.405            0.026
 =========  =======  =================  ===============  ===============  ========
 
-The mean arrival is from run r22's sign-off, and the earliest and latest
-arrival and the skew from run r22's clock-tree check on extracted
-parasitics. The earliest clk arrival is at an SRAM clock pin, since the tree
-clocks the SRAMs ahead of the registers on purpose (1.848 to 1.992 ns at
-slow, against 1.993 to 2.401 ns at the flip-flops). The limits are
-2.7 ns of insertion and 0.6 ns of skew at every corner, and release 1.2
-meets them at every corner.
+Every figure of the table comes from run r26's clock-tree check, which reads
+the sign-off run's SPEF of each corner, with the capacitance scaled by 1.12
+at slow, 1 at typical and 0.88 at fast. The mean arrival is taken over the
+flip-flops as the constraints' port budgets take it, and equals the
+``signoff`` command's figure. The earliest clk arrival is at an SRAM clock
+pin, since the tree clocks the SRAMs ahead of the registers on purpose
+(1.908 to 2.022 ns at slow, against 2.075 to 2.414 ns at the flip-flops).
+The limits are 2.7 ns of insertion and 0.6 ns of skew at every corner, and
+release 1.3 meets them at every corner.
 
 The clock gates of the units and SRAMs stand in a root cluster at the centre
 of the die, and every clock wire behind them stops when they close. With no
@@ -250,7 +256,7 @@ Chain    Clock    Flip-flops  Ports
 7        cfg_clk  87          scan_in[7], scan_out[7]
 =======  =======  ==========  ===================
 
-The chains hold all 5,000 flip-flops (run r22's final database). Keep scan_en
+The chains hold all 5,000 flip-flops. Keep scan_en
 and test_mode low in operation. Fault coverage has not been measured, and no
 test patterns are delivered.
 
@@ -261,7 +267,8 @@ With mbist_en high, the SRAM that mbist_sel selects (0 to 7: u_mem_ref,
 u_mem_cmp, u_mem_work0, u_mem_work1, u_mem_coef, u_mem_cross, u_mem_auto,
 u_mem_twiddle) is written and read through mbist_addr, mbist_we, mbist_wdata
 and mbist_rdata on clk. Raise mbist_en one cycle before the first access. A
-read returns on mbist_rdata four cycles after its address. The port works
+read returns the word on mbist_rdata at the third rising edge of clk after
+the edge that samples its address. The port works
 only with the core out of reset, takes the memories from the datapath, and
 must be followed by a core reset. The details are in the Carambola-PCC
 interface, section "SRAM test port".
@@ -269,8 +276,8 @@ interface, section "SRAM test port".
 Power
 -----
 
-Power is measured by the project's power check on run r22's final netlist,
-with the slow and typical SPEF of run r22's sign-off and the Liberty of each
+Power is measured by the project's power check on run r26's final netlist,
+with the slow and typical SPEF of run r26's sign-off and the Liberty of each
 corner, for cells and SRAMs alike. The activity comes from a simulation of the
 netlist without cell delays, so glitch power is left out. Idle is a window of
 2,371 cycles with both clocks running and no samples, and full load is 66,384
@@ -280,33 +287,30 @@ the sustained rate. Dynamic power is internal and switching power together.
 =======  =========  =====  ============  ============  ==========
 Corner   Window     Part   Dynamic (mW)  Leakage (mW)  Total (mW)
 =======  =========  =====  ============  ============  ==========
-slow     idle       cells  3.050         0.058         3.108
+slow     idle       cells  3.045         0.058         3.103
 slow     idle       SRAMs  0.000         0.011         0.011
-slow     full load  cells  25.779        0.059         25.838
+slow     full load  cells  25.776        0.059         25.834
 slow     full load  SRAMs  7.995         0.011         8.006
-typical  idle       cells  3.777         0.013         3.789
+typical  idle       cells  3.769         0.013         3.782
 typical  idle       SRAMs  0.000         0.002         0.002
-typical  full load  cells  31.071        0.013         31.083
+typical  full load  cells  31.062        0.013         31.074
 typical  full load  SRAMs  9.653         0.002         9.655
 =======  =========  =====  ============  ============  ==========
 
 The whole block takes 3.12 mW idle and 33.84 mW at full load at slow, and
-3.79 and 40.74 mW at typical. Idle standard-cell power, leakage included, is
+3.78 and 40.73 mW at typical. Idle standard-cell power, leakage included, is
 12.0% of full load at slow and 12.2% at typical, within the limit of 15% at
 slow.
 
 Open items
 ----------
 
-The ``signoff`` command ends SIGNOFF PASS on release 1.2, and the project's
+The ``signoff`` command ends SIGNOFF PASS on release 1.3, and the project's
 scan shift, four-state reset, clock, idle power and floorplan checks pass.
 Setup, hold, the clock tree (insertion, skew, clock-pin slew and port
 registers), the slew, capacitance and fanout limits, DRC, LVS, antenna rules
 and static IR drop are clean. DRC was run on the kit's main deck only.
 
-Run r23, one ``make signoff`` from a clean checkout of commit d56757c (which
-changes documents only against the release) with an empty build folder, built
-every stage and view again and ended SIGNOFF PASS. Its sign-off figures and
-the project's checks' figures equal run r22's, and so do the views (byte for
-byte) and the layout picture. The margins are small: setup +0.080 ns at slow, hold +0.021 ns at fast, and clock
-skew 0.554 ns at slow against 0.6 ns.
+The margins are small: setup +0.017 ns at slow, hold +0.020 ns at fast, and
+clock skew 0.506 ns at slow against 0.6 ns. The Liberty models of release
+1.3 have not been read in a chip-level session as those of release 1.2 were.

@@ -33,6 +33,8 @@ r21  sign-off    -0.404    -7.57     +0.021     0         0         845,392     
 r22  sign-off    +0.080    0.000     +0.021     0         0         854,200     r22_wide_adder_carry_trees.rst
 r23  sign-off    +0.080    0.000     +0.021     0         0         854,200     r23_clean_checkout_release.rst
 r24  sign-off    +0.017    0.000     +0.020     0         0         853,528     r24_tree_fanout_split_trial.rst
+r25  final       +0.080    0.000     +0.021     0         not run   n/a         r25_release_1_2_clock_recheck.rst
+r26  sign-off    +0.017    0.000     +0.020     0         0         853,528     r26_tree_split_release_1_3.rst
 ===  ==========  ========  ========  =========  ========  ========  ==========  ====================================
 
 Run r05 is a trial of the clock-tree and routing stages on the netlist of r01;
@@ -58,4 +60,8 @@ sign-off figures from one make signoff of a clean checkout of commit d56757c,
 fanout stage included, and equal run r22's. Run r24's are sign-off figures
 from a side branch that splits tree nets at the tree stage, run from the tree
 stage on in a checkout with run r23's placement; it is a trial, not a
-release.
+release. Run r25's figures are the fourth ECO round's reading of the
+extracted layout, for release 1.2's flow built again from a clean checkout;
+no whole sign-off ran on it, and its record is the clock check on the
+sign-off parasitics of each corner. Run r26's are sign-off figures of the
+tree-stage split built from a clean checkout (release 1.3).

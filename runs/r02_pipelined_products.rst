@@ -28,17 +28,17 @@ register file::
 Before and after
 ----------------
 
-=====================  =========  =========
-Figure                 r01        r02
-=====================  =========  =========
-Logic cells            37,354     37,922
-Registers              4,807      4,998
-Setup WNS (ns)         -1.907     +0.124
-Setup TNS (ns)         -511.3     0.000
-Hold WNS at fast (ns)  -0.278     -0.278
-Placed cell area (µm²) 766,014    713,627
-Congested gcells       216        98
-=====================  =========  =========
+======================  =========  =========
+Figure                  r01        r02
+======================  =========  =========
+Logic cells             37,354     37,922
+Registers               4,807      4,998
+Setup WNS (ns)          -1.907     +0.124
+Setup TNS (ns)          -511.3     0.000
+Hold WNS at fast (ns)   -0.278     -0.278
+Placed cell area (µm²)  766,014    713,627
+Congested gcells        216        98
+======================  =========  =========
 
 The cell area fell by 7% because repair_design no longer upsizes and buffers
 long product paths. The hold misses are SRAM inputs with ideal clocks; they

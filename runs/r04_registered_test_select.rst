@@ -28,15 +28,15 @@ this flow yet, and the clock tree will move it again.
 Before and after
 ----------------
 
-=====================  =========  =========
-Figure                 r03        r04
-=====================  =========  =========
-Setup WNS (ns)         -0.275     -0.028
-Setup TNS (ns)         -2.606     -0.104
-Hold WNS at fast (ns)  -0.269     -0.282
-Placed cell area (µm²) 716,376    711,087
-Congested gcells       103        3
-=====================  =========  =========
+======================  =========  =========
+Figure                  r03        r04
+======================  =========  =========
+Setup WNS (ns)          -0.275     -0.028
+Setup TNS (ns)          -2.606     -0.104
+Hold WNS at fast (ns)   -0.269     -0.282
+Placed cell area (µm²)  716,376    711,087
+Congested gcells        103        3
+======================  =========  =========
 
 Global-route congestion also fell from 103 to 3 gcells, at the corners of
 work bank B and beside the cross-spectrum memory, without a change to the

@@ -1,5 +1,5 @@
 Run r22: carry trees kept from ABC's generic pass, and a clock fanout ECO
-========================================================================
+=========================================================================
 
 Run r22 is one ``make signoff`` from a clean checkout of commit 87d8f6c at 8
 threads (158 minutes, views included), followed in the same checkout by the
@@ -21,13 +21,13 @@ The trees are undone by ABC's generic pass inside Yosys's ``synth``, whose
 script rewrites the logic for area (``dc2``). On a small registered case
 (``a + b + c + r`` over 20 bits, mapped like the design):
 
-=================================================  ============  ==============
-Mapping                                            Path at slow  Cell area
-=================================================  ============  ==============
+==================================================  ============  ==============
+Mapping                                             Path at slow  Cell area
+==================================================  ============  ==============
 as in run r21 (generic pass, then liberty mapping)  3.45 ns       5,645 µm²
 no generic pass                                     2.51 ns       6,100 µm²
 no generic pass, ``dc2`` added to liberty mapping   3.42 ns       5,636 µm²
-=================================================  ============  ==============
+==================================================  ============  ==============
 
 On the whole design, the same path (worst of ``high_sum_i`` to
 ``cross_term_i`` and ``replica``) and the cell area from Yosys:
@@ -49,14 +49,14 @@ starting utilization passes 54.5%, so keeping every tree does not fit. Three
 of the variants went to global route at 4 threads (the placer and router
 gave the same figures at 8 threads for 20 bits, in run r22 itself):
 
-=================================  =================  ====================
+=================================  ==================  ====================
 Global-route stage                 Setup after repair  Starting utilization
-=================================  =================  ====================
-run r21                            -0.469 ns          54.01%
-20 bits and more                   +0.005 ns          54.33%
-24 bits and more                   -0.064 ns          54.32%
-16 bits and more                   stopped in repair  54.49%
-=================================  =================  ====================
+=================================  ==================  ====================
+run r21                            -0.469 ns           54.01%
+20 bits and more                   +0.005 ns           54.33%
+24 bits and more                   -0.064 ns           54.32%
+16 bits and more                   stopped in repair   54.49%
+=================================  ==================  ====================
 
 The flow keeps the trees of adders of 20 bits and more (flow/synth.tcl,
 commit 87d8f6c), which includes the 20-bit rounding sums of the cause. The

@@ -141,3 +141,7 @@ keeps its flow. To release the branch, one ``make signoff`` from a clean
 checkout of its last commit (41c21be), which holds run r24's views and
 record, must end SIGNOFF PASS.
 DRC ran the kit's main deck only, as in every run since r07.
+
+The two flow commits were later taken into main as ecd21f8 and 0b5251c, and
+run r26 built them from a clean checkout for release 1.3, with the same
+stage figures and the same layout picture.

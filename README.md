@@ -7,65 +7,66 @@ copy of the transmitted reference, forming a 256-tap replica by overlap-save
 and delivering the residual at a constant delay. It is built as one flat hard
 macro, `pcc`, on IHP SG13G2 at 117.5 MHz, with eight single-port SRAMs.
 
-![Routed layout of release 1.2, run r22](runs/r22_final.png)
+![Routed layout of release 1.3, run r24](runs/r24_final.png)
 
-Routed layout of release 1.2 (run r22; run r23's GDS gives the same picture
-byte for byte) from its GDS: Metal1 to Metal5 and the
-TopMetal1 supply stripes over the eight SRAMs (north row cross, coefficients
-and auto-spectrum; work banks below them at the west and east edges;
-reference and composite on the south edge; twiddles in the central band).
+Routed layout of release 1.3 from its GDS (run r24's picture; run r26's GDS
+gives the same picture byte for byte): Metal1 to Metal5 and the TopMetal1
+supply stripes over the eight SRAMs (north row cross, coefficients and
+auto-spectrum; work banks below them at the west and east edges; reference
+and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-Release 1.2 is commit 0899e3d, and it is signed off. Run r23 is one `make
-signoff` from a clean checkout of commit d56757c, which changes documents
-only against the release, at 8 threads with an empty build folder
-(323 minutes): it built every stage from the committed files, the
-views included, and ended **SIGNOFF PASS** for `pcc` (30 passed; lock,
-frozen, levels and faults not applicable). The project's scan shift,
-four-state reset, clock, idle power and floorplan checks passed, and the
-script ended `SIGNOFF SCRIPT DONE`. `runs/signoff.csv` (written by `signoff
-run --record` from run r22's layout) passed the command's record check in
-run r23, and `signoff/pending` is empty. The release's committed LEF and
-Liberty models were then read once in a fresh OpenROAD session at slow and
-fast, as a chip team would, and a top's paths through the block's ports met
-setup and hold with the chip's clock matched to the block's mean insertion
-delay (run r23's record).
+Release 1.3 is commit dd86cfb, and it is signed off. Its figures come from
+run r26, whose `make signoff` at that commit ended **SIGNOFF PASS** for
+`pcc` (30 passed; lock, frozen, levels and faults not applicable), with the
+project's scan shift, four-state reset, clock, idle power and floorplan
+checks passing and the script ending `SIGNOFF SCRIPT DONE`. The layout
+stages of run r26 ran from a clean checkout with an empty build folder under
+`make finish views`, at a commit with the same layout inputs, and that `make
+signoff` found their inputs unchanged. It repeated two stages because of a
+file date, with the same result (run r26's record tells how). The commits
+after dd86cfb change documents and the Makefile's touch of the ECO and
+fanout databases only.
+`runs/signoff.csv` was written by `signoff run --record` from run r26's
+layout and passed the command's record check, and `signoff/pending` is
+empty.
 
-Every stage figure that run r22's record gives came out the same in run
-r23, and so did the views, byte for byte. Run r22 built the release's layout
-first in one checkout over commits 87d8f6c to
-0899e3d (its record tells how). Every figure below is run r23's unless the
-row names another run. Releases 1.1 (commit 0722b17, run r21, setup
--0.404 ns) and 1.0 (commit 19909f1, run r19) are superseded.
+Release 1.3 differs from release 1.2 (commit 0899e3d) in its clock tree:
+the tree stage splits every tree net over the library's fanout of 8 before
+it balances the branches. The clock check now reads the sign-off run's SPEF
+of each corner, with the capacitance scaled by 1.12 at slow and 0.88 at
+fast. On those parasitics release 1.2's tree meets the skew limit at slow
+with no margin (0.600 ns, run r25), and release 1.3's reaches 0.506 ns.
+Releases 1.2, 1.1 (commit 0722b17) and 1.0 (commit 19909f1) are superseded.
 
 The RTL is frozen at commit 5c69d76, and the outline is fixed from its
 netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r23 sign-off bench, d56757c |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r23 sign-off bench, d56757c |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r23 bench and gatesim, d56757c |
-| Echo suppression after convergence (model) | at least 15 dB | 17.0 dB, 18.0 dB with drift | model tests, 761393b |
-| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r23 sign-off, d56757c |
-| Setup at slow, routed | no negative slack | +0.080 ns | r23 sign-off, d56757c |
-| Hold, routed | no negative slack | +0.021 ns (fast) | r23 sign-off, d56757c |
-| Clock insertion delay, every corner | at most 2.7 ns | 2.401 ns at slow, 1.659 ns at typical, 1.222 ns at fast | r23 clock check, d56757c |
-| Clock skew, every corner | at most 0.6 ns | 0.554 ns at slow, 0.450 ns at typical, 0.386 ns at fast | r23 clock check, d56757c |
-| Clock-pin slew at typical | at most 150 ps | 68 ps | r23 sign-off, d56757c |
-| Port registers against the mean clock arrival | within 0.5 ns | 0.285 ns at slow | r23 sign-off, d56757c |
-| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.583 ns against 0.5952 ns and 61.41 fF against 64 fF | r23 sign-off, d56757c |
-| Starting utilization | 54% | 54.33% | r23 floorplan, d56757c |
-| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r23 sign-off, d56757c |
-| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r23, d56757c |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r23 sign-off coverage, d56757c |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r23 sign-off mutants, d56757c |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r23 scan check, d56757c |
-| Idle power against full load, at slow | at most 15% | 12.0% (3.11 mW against 25.84 mW of standard-cell power; 12.2% at typical) | r23 power check, d56757c |
-| Static IR drop | at most 3% per rail | 0.12% | r23 sign-off, d56757c |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r23 sign-off, d56757c |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r23 sign-off, d56757c |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r26 sign-off bench, dd86cfb |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r26 sign-off bench, dd86cfb |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r26 bench and gatesim, dd86cfb |
+| Echo suppression after convergence (model, white reference) | at least 15 dB | 17.0 dB without drift, 17.0 dB with drift | model tests, 81f5aea |
+| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r26 sign-off, dd86cfb |
+| Setup at slow, routed | no negative slack | +0.017 ns | r26 sign-off, dd86cfb |
+| Hold, routed | no negative slack | +0.020 ns (fast) | r26 sign-off, dd86cfb |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.414 ns at slow, 1.575 ns at typical, 1.075 ns at fast | r26 clock check, dd86cfb |
+| Clock skew, every corner | at most 0.6 ns | 0.506 ns at slow, 0.356 ns at typical, 0.256 ns at fast | r26 clock check, dd86cfb |
+| Clock-pin slew at typical | at most 150 ps | 63 ps | r26 sign-off, dd86cfb |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.143 ns at slow | r26 sign-off, dd86cfb |
+| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.562 ns against 0.5952 ns and 61.61 fF against 64 fF | r26 sign-off, dd86cfb |
+| Starting utilization | 54% | 54.33% | r26 floorplan, dd86cfb |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r26 sign-off, dd86cfb |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r26, dd86cfb |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r26 sign-off coverage, dd86cfb |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r26 sign-off mutants, dd86cfb |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r26 scan check, dd86cfb |
+| Idle power against full load, at slow | at most 15% | 12.0% (3.10 mW against 25.83 mW of standard-cell power; 12.2% at typical) | r26 power check, dd86cfb |
+| Static IR drop | at most 3% per rail | 0.12% | r26 sign-off, dd86cfb |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r26 sign-off, dd86cfb |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r26 sign-off, dd86cfb |
 
 The planned size is the measured one, about 39,000 logic cells at
 RF_ENTRIES = 8 (37,882 until synthesis kept the carry trees of adders of 20
@@ -77,36 +78,32 @@ explains).
 ### Closed
 
 Every check of the `signoff` command and every project check, in release
-1.2: setup and hold at every corner in both modes (run r22, after synthesis
-stopped undoing the carry trees of wide adders), the clock insertion delay
-and skew at every corner, clock-pin slew and port-register skew, the slew,
-capacitance and fanout limits at every pin (SRAM pins included), idle power
-at the slow corner (12.0%), structure, crossings (with the listed handshake,
-data and reset schemes), equivalence of the final netlist with the
-synthesized one and with the RTL, gate-level simulation of every run on both
-netlists, placement, macros, the supply grid's connectivity, antenna rules,
-parasitics, power, static IR drop, routing, LVS, DRC on the main deck, the
-corners, the constraints checks (sdc, constrained, exceptions), coverage and
-mutants, the outline goal, the committed views against the rebuilt ones, the
-record, and the project's scan shift, four-state reset, clock, idle power and
-floorplan checks.
+1.3: setup and hold at every corner in both modes, the clock insertion delay
+and skew at every corner on the sign-off parasitics of the corner, clock-pin
+slew and port-register skew, the slew, capacitance and fanout limits at every
+pin (SRAM pins included), idle power at the slow corner (12.0%), structure,
+crossings (with the listed handshake, data and reset schemes), equivalence of
+the final netlist with the synthesized one and with the RTL, gate-level
+simulation of every run on both netlists, placement, macros, the supply
+grid's connectivity, antenna rules, parasitics, power, static IR drop,
+routing, LVS, DRC on the main deck, the corners, the constraints checks (sdc,
+constrained, exceptions), coverage and mutants, the outline goal, the
+committed views against the rebuilt ones, the record, and the project's scan
+shift, four-state reset, clock, idle power and floorplan checks.
 
 ### Open
 
-- The tree stage still hangs more than eight loads on a clock buffer where a
-  gate's far register groups are fed from the top of its tree; the fanout
-  stage after the ECO mends it on the routed database (run r22's record).
-  Run r24 split such nets at the tree stage instead, on the side branch
-  `trial/cts-fanout`, which also shares one antenna repair loop among the
-  routing and ECO stages. Its layout passed every check except the
-  committed views and record, which are release 1.2's, with better clock
-  figures (skew 0.488 ns at slow) but a setup margin of 0.017 ns; with its
-  own views and record committed on the branch, `signoff run --record`
-  ended SIGNOFF PASS. It ran from run r23's placement, not from a clean
-  checkout, and is not released.
-- Setup at slow holds with 0.080 ns and hold at fast with 0.021 ns, and the
-  clock skew at slow is 0.554 ns against 0.6 ns: little margin is left for
-  a change that moves the tree.
+- Setup at slow holds with 0.017 ns and hold at fast with 0.020 ns, and the
+  clock skew at slow is 0.506 ns against 0.6 ns: little margin is left for a
+  change that moves the cells or the tree.
+- The tree stage and the global-route repair estimate wire parasitics from
+  the kit's nominal per-layer values, so the tree is balanced on a lighter
+  load than the slow corner's 1.12 times the extracted capacitance at which
+  it is signed off (run r25's record). No run has balanced at the scaled
+  load.
+- The Makefile's touch of the ECO and fanout databases (commit 1dd3d67),
+  which keeps a second `make` from repeating the fourth ECO round and the
+  fanout stage, has not run in a first build.
 
 Checks left out or not run:
 
@@ -153,7 +150,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model tests, the RTL unit tests (with the two surviving control
-mutants applied by hand), the four-state reset simulation, the testbench with
+mutants applied by hand), the four-state reset simulation, the clock check's
+test of its capacitance scale on small SPEF headers, the testbench with
 coverage and mutants through `signoff`, the flow through placement,
 `signoff run --early` on the placed database and the floorplan check.
 
@@ -165,11 +163,14 @@ It builds `pcc` from the committed files to GDS and then runs
 `scripts/signoff.sh`: the `signoff` command on the final database, and the
 project's own checks on the final netlist and database (scan shift, four-state
 reset, clock insertion and skew at every corner, idle against full-load
-power, floorplan). Its summary is `build/signoff-summary.txt`. This is a
-single flat level, so flat timing is the level's own. From a clean checkout
-it took 323 minutes on eight threads in run r23, views, four ECO rounds and
-the sign-off script included (run r22 took 158 minutes on another machine;
-run r23's record gives the stage times).
+power, floorplan). The clock and power checks read the SPEF files that the
+signoff run extracted, and the clock check fails unless each file's
+capacitance scale is its corner's (1.12 at slow, 1 at typical, 0.88 at fast).
+Its summary is `build/signoff-summary.txt`. This is a single flat level, so
+flat timing is the level's own. In run r26 the stages from synthesis to the
+views took 79 minutes on eight threads from an empty build folder, and the
+sign-off script 26 minutes; run r23 took 323 minutes for the whole on
+another machine of the same kind (each record gives the stage times).
 
 The stages are `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`,
 `grt` (global routing and repair), `route` (detailed routing and antenna
