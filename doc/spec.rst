@@ -487,9 +487,11 @@ Total to the latest register                    2.30 ns          margin 0.40 ns
 ==============================================  ===============  ================
 
 The margin is for routing and extraction, which added about 0.3 ns to the
-tree stage's estimate in run r19 and 0.14 ns in run r21 (2.311 to 2.450 ns). The tree is built to a skew of 0.3 ns,
-with 0.2 ns of it the SRAMs' lead, so that routing and the ECO keep 0.3 ns
-for the final skew. Clock pins see at
+tree stage's estimate in run r19 and 0.14 ns in run r21 (2.311 to 2.450 ns)
+at nominal capacitance. The slow corner's 1.12 times the extracted
+capacitance adds about 0.09 ns more (2.401 to 2.491 ns in run r25). The tree
+is built to a skew of 0.3 ns, with 0.2 ns of it the SRAMs' lead, so that
+routing and the ECO keep 0.3 ns for the final skew. Clock pins see at
 most 150 ps of slew at the typical corner, and port registers arrive within
 0.5 ns of the mean register arrival.
 

@@ -204,5 +204,5 @@ Carambola-PCC integration guide tells the chip team how to use them.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | floorplan, clock-tree and sign-off scripts, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, layout pictures, and run r24's flow patch (applies at 9e00e93, outside the build; its commits are in the flow) |
 | `views/` | abstract LEF and Liberty models of the released layout, written by `make views` |
