@@ -167,6 +167,12 @@ if [ -n "$SMOKE" ]; then
   if [ $ALL -eq 1 ]; then
     for folder in tests/cases/*/; do
       case_name=$(basename "$folder")
+
+      # Play the bench cases only; other folders hold the inputs of other tests
+      if [ ! -f "$folder/case.txt" ]; then
+        step "not a bench case: $folder"
+        continue
+      fi
       smoke "${case_name}_fast" +case="$folder"
     done
     smoke ref_lag16_sustained +case=tests/cases/ref_lag16 +gap=35 +lag=560
