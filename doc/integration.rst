@@ -9,7 +9,7 @@ need to place it in the modem chip. The ports and registers are described in
 the Carambola-PCC interface, and the function in the Carambola-PCC
 specification.
 
-This guide describes release 1.3 (commit dd86cfb), whose layout and figures
+This guide describes release 1.3 (commit 64f2437), whose layout and figures
 come from run r26. Unless a figure names another run, it comes from run r26.
 The ``signoff`` command ends SIGNOFF PASS on the release. What remains open
 is listed at the end.

@@ -28,6 +28,11 @@ How it ran
    their results ("the routed database stands", "the database stands"), so
    the final stage and the views were not rerun. Commit 1dd3d67 touches
    those databases after each stage. It has not run in a first build.
+4. At commit 64f2437 (release 1.3), which adds that touch, the test loop
+   fix of the unit tests and documents, ``make signoff`` in the same build
+   folder reran no stage and ended with the same verdict, the same
+   ``signoff`` figures and the same clock, power and scan results (26
+   minutes).
 
 The stage figures equal run r24's: global route repaired to -0.062 ns of
 setup at slow, detailed routing with no marker, the ECO rounds reading
@@ -38,7 +43,7 @@ finding no net over 8. The GDS gives run r24's layout picture byte for byte
 Verdict
 -------
 
-From build/signoff-summary.txt::
+From build/signoff-summary.txt, the same at dd86cfb and at 64f2437::
 
     signoff: SIGNOFF PASS pcc: 30 passed; not applicable: lock, frozen, levels, faults (exit 0)
     scan_shift_sim pass: SCAN PASS
@@ -91,6 +96,6 @@ What was not run
 
 Run r26 did not start ``make signoff`` itself from the empty folder: the
 layout stages ran under ``make finish views`` at the side-branch commit, and
-``make signoff`` at dd86cfb found their inputs unchanged. The layout was not
-built at the release commit's Makefile (1dd3d67 and later), whose only change
-to the flow is the touch after each ECO round and after the fanout stage.
+``make signoff`` at dd86cfb and at 64f2437 found their inputs unchanged. The
+touch that commit 1dd3d67 adds after each ECO round and after the fanout
+stage has not run, since no such stage ran under it.

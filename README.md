@@ -17,17 +17,17 @@ and composite on the south edge; twiddles in the central band).
 
 ## Status
 
-Release 1.3 is commit dd86cfb, and it is signed off. Its figures come from
+Release 1.3 is commit 64f2437, and it is signed off. Its figures come from
 run r26, whose `make signoff` at that commit ended **SIGNOFF PASS** for
 `pcc` (30 passed; lock, frozen, levels and faults not applicable), with the
 project's scan shift, four-state reset, clock, idle power and floorplan
 checks passing and the script ending `SIGNOFF SCRIPT DONE`. The layout
 stages of run r26 ran from a clean checkout with an empty build folder under
-`make finish views`, at a commit with the same layout inputs, and that `make
-signoff` found their inputs unchanged. It repeated two stages because of a
-file date, with the same result (run r26's record tells how). The commits
-after dd86cfb change documents and the Makefile's touch of the ECO and
-fanout databases only.
+`make finish views`, at a commit with the same layout inputs. `make signoff`
+then ran in the same build folder at commit dd86cfb and again at 64f2437,
+with no layout input changed, and both ended with the same verdict and
+figures (run r26's record tells how). The commits after 64f2437 change
+documents only.
 `runs/signoff.csv` was written by `signoff run --record` from run r26's
 layout and passed the command's record check, and `signoff/pending` is
 empty.
@@ -45,28 +45,28 @@ netlist at 1,996.80 × 1,330.56 µm (2,656,862 µm²).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r26 sign-off bench, dd86cfb |
-| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r26 sign-off bench, dd86cfb |
-| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r26 bench and gatesim, dd86cfb |
+| Throughput, cycles per 256-sample block | at most 8,960 | 8,298 (`FIGURE block_cycles`) | r26 sign-off bench, 64f2437 |
+| Composite-to-residual delay | constant, at most 19,456 cycles | 17,926, constant | r26 sign-off bench, 64f2437 |
+| Residual bit-exact against the model | every run | 12 of 12 runs, RTL and both netlists | r26 bench and gatesim, 64f2437 |
 | Echo suppression after convergence (model, white reference) | at least 15 dB | 17.0 dB without drift, 17.0 dB with drift | model tests, 81f5aea |
-| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r26 sign-off, dd86cfb |
-| Setup at slow, routed | no negative slack | +0.017 ns | r26 sign-off, dd86cfb |
-| Hold, routed | no negative slack | +0.020 ns (fast) | r26 sign-off, dd86cfb |
-| Clock insertion delay, every corner | at most 2.7 ns | 2.414 ns at slow, 1.575 ns at typical, 1.075 ns at fast | r26 clock check, dd86cfb |
-| Clock skew, every corner | at most 0.6 ns | 0.506 ns at slow, 0.356 ns at typical, 0.256 ns at fast | r26 clock check, dd86cfb |
-| Clock-pin slew at typical | at most 150 ps | 63 ps | r26 sign-off, dd86cfb |
-| Port registers against the mean clock arrival | within 0.5 ns | 0.143 ns at slow | r26 sign-off, dd86cfb |
-| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.562 ns against 0.5952 ns and 61.61 fF against 64 fF | r26 sign-off, dd86cfb |
-| Starting utilization | 54% | 54.33% | r26 floorplan, dd86cfb |
-| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r26 sign-off, dd86cfb |
-| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r26, dd86cfb |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r26 sign-off coverage, dd86cfb |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r26 sign-off mutants, dd86cfb |
-| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r26 scan check, dd86cfb |
-| Idle power against full load, at slow | at most 15% | 12.0% (3.10 mW against 25.83 mW of standard-cell power; 12.2% at typical) | r26 power check, dd86cfb |
-| Static IR drop | at most 3% per rail | 0.12% | r26 sign-off, dd86cfb |
-| LVS | clean | clean, with the SRAMs as the kit's black boxes | r26 sign-off, dd86cfb |
-| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r26 sign-off, dd86cfb |
+| Cells | about 39,000 logic cells (planned, measured) | 39,005 logic cells, RF_ENTRIES = 8 | r26 sign-off, 64f2437 |
+| Setup at slow, routed | no negative slack | +0.017 ns | r26 sign-off, 64f2437 |
+| Hold, routed | no negative slack | +0.020 ns (fast) | r26 sign-off, 64f2437 |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.414 ns at slow, 1.575 ns at typical, 1.075 ns at fast | r26 clock check, 64f2437 |
+| Clock skew, every corner | at most 0.6 ns | 0.506 ns at slow, 0.356 ns at typical, 0.256 ns at fast | r26 clock check, 64f2437 |
+| Clock-pin slew at typical | at most 150 ps | 63 ps | r26 sign-off, 64f2437 |
+| Port registers against the mean clock arrival | within 0.5 ns | 0.143 ns at slow | r26 sign-off, 64f2437 |
+| Slew, capacitance and fanout limits | none broken | none broken at any corner; worst SRAM pins 0.562 ns against 0.5952 ns and 61.61 fF against 64 fF | r26 sign-off, 64f2437 |
+| Starting utilization | 54% | 54.33% | r26 floorplan, 64f2437 |
+| Outline | at most 2,656,900 µm², 1.5:1 | 2,656,862 µm², 1.501:1 | r26 sign-off, 64f2437 |
+| Routing | no overflow, no DRC marker | 0 global-route overflow, 0 router violations, 0 antenna violations | r26, 64f2437 |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.8% of branches | r26 sign-off coverage, 64f2437 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one proved equal) | r26 sign-off mutants, 64f2437 |
+| Scan shift through every chain | every chain | 8 of 8 chains, 5,000 flip-flops | r26 scan check, 64f2437 |
+| Idle power against full load, at slow | at most 15% | 12.0% (3.10 mW against 25.83 mW of standard-cell power; 12.2% at typical) | r26 power check, 64f2437 |
+| Static IR drop | at most 3% per rail | 0.12% | r26 sign-off, 64f2437 |
+| LVS | clean | clean, with the SRAMs as the kit's black boxes | r26 sign-off, 64f2437 |
+| DRC | clean | clean on the kit's main deck; the extra deck is left out (see below) | r26 sign-off, 64f2437 |
 
 The planned size is the measured one, about 39,000 logic cells at
 RF_ENTRIES = 8 (37,882 until synthesis kept the carry trees of adders of 20
