@@ -14,7 +14,8 @@ proc setting {name default} {
 
 # Pick the corner
 # The SRAM views are characterized at -55 C for the fast corner, the standard cells at -40 C. Each corner's
-# capacitance scale is the integration guide's (Parasitics), which sign-off applies through the SPEF's C_UNIT.
+# capacitance scale is the integration guide's (What you receive), which sign-off applies through the SPEF's
+# C_UNIT.
 set corner [setting CLOCK_CORNER ""]
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C 1.12}

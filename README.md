@@ -27,7 +27,7 @@ stages of run r26 ran from a clean checkout with an empty build folder under
 then ran in the same build folder at commit dd86cfb and again at 64f2437,
 with no layout input changed, and both ended with the same verdict and
 figures (run r26's record tells how). The commits after 64f2437 change
-documents only.
+documents and one comment of the clock check only.
 `runs/signoff.csv` was written by `signoff run --record` from run r26's
 layout and passed the command's record check, and `signoff/pending` is
 empty.
