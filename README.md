@@ -104,6 +104,9 @@ shift, four-state reset, clock, idle power and floorplan checks.
 - The Makefile's touch of the ECO and fanout databases (commit 1dd3d67),
   which keeps a second `make` from repeating the fourth ECO round and the
   fanout stage, has not run in a first build.
+- Release 1.3's Liberty models have not been read in a chip-level session
+  as release 1.2's were (run r23's record); the abstract LEF and the model
+  pins are the same as release 1.2's.
 
 Checks left out or not run:
 
