@@ -84,10 +84,13 @@ cmp_ready is low:
 - during a core reset and the initialization pass after it;
 - for a sample of composite block b (b ≥ 2) until block b-2 has been
   processed;
-- for a sample that releases a residual, while two or more released residuals
-  have not yet been taken from res_*, for example while res_ready is held low.
-  A residual counts from its release, and can be offered on res_* five cycles
-  later.
+- for a sample that releases a residual, at a rising edge of clk at which the
+  residuals released up to the third edge before it, less those taken from
+  res_* up to the second edge before it, number two or more (for example
+  while res_ready is held low). A residual is released at the edge that
+  accepts its composite sample. res_valid rises for it at the fifth edge
+  after that one at the earliest, so it is taken at the sixth at the
+  earliest. Up to four released residuals can be untaken at one time.
 
 If the composite port holds a sample back because the residual that it would
 release is not computed yet, while the reference stream has not completed the
